@@ -1,0 +1,334 @@
+Kimolos-SMEM plan
+=================
+
+Kimolos-SMEM is the shared vector memory of one cluster of eight PEs in the
+camera SoC's vision array. It holds 32 KB in eight single-port 256x128 SRAM
+banks, interleaved on element address bits [2:0]. In every ``clk`` cycle the
+array can present one vector: eight lane requests of one 128-bit element each
+and a descriptor from the sequencer. Linear vectors with an odd stride are
+conflict-free and pass a pipelined 8x8 omega network at one vector per cycle
+(141 GB/s at 1.1 GHz) with a fixed load latency of 9 cycles. All other vectors
+go through a conflict sorter that splits them into rounds the network can pass
+while the array is stalled. Read data returns through a second omega network.
+Configuration and conflict counters sit behind a four-phase register port on
+``reg_clk``.
+
+The block is closed flat in ASAP7 on the seven-layer stack (M1 to M7) at
+1.1 GHz. What is seen at the ports is specified in the interface note.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``smem``
+     - Top: P0 input registers, stall flop, output registers (R3) and delivery
+       select, reset synchronizers
+   * - ``smem_agen``
+     - P1: lane addresses, path select, fast-path switch settings, lane payload
+   * - ``smem_sorter``
+     - Merge groups, conflict matrix, round select, round settings, stall
+       release, entry allocation
+   * - ``smem_omega``
+     - One pipelined 8x8 omega network with a payload-width parameter; used
+       forward (138 bits) and as the mirrored return network (128 bits)
+   * - ``smem_retbuf``
+     - Return buffer: ``RETURN_DEPTH`` entries of 8 lanes x 128 bits
+   * - ``smem_bank``
+     - Bank input register (F3 side), clock gates, SRAM wrapper
+   * - ``smem_regs``
+     - Register port, clock crossing, control register, counters
+   * - ``smem_sram_256x128``
+     - Wrapper over ``fakeram_256x128``
+   * - ``smem_clock_gate``
+     - Wrapper over the ICG cell, test enable from ``scan_en``
+   * - ``smem_sync``
+     - Two-flop synchronizer
+
+Omega network
+-------------
+
+The forward network connects lane *p* to bank *b* in three stages. Each stage
+is a perfect shuffle followed by four 2x2 switches. We number the links on the
+bank side of each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Link used by lane *p* going to bank *b*
+     - Switch input chosen by
+   * - 1
+     - ``{p[1:0], b[2]}``
+     - ``p[2]``
+   * - 2
+     - ``{p[0], b[2:1]}``
+     - ``p[1]``
+   * - 3
+     - ``b``
+     - ``p[0]``
+
+Two lanes share a link of stage *k* when their lane bits ``p[2-k:0]`` and bank
+bits ``b[2:3-k]`` are equal. A set of lanes passes in one cycle when no two of
+them with different addresses share a link. Every odd-stride linear vector
+passes (all 32 cases of ``stride[2:1]`` and ``A_0[2:0]``), as do 4,096 of the
+40,320 permutations of eight banks.
+
+The return network is the same module wired as the mirror image: bank *b*
+enters at the position of the forward stage-3 link *b*, and each return stage
+undoes one forward stage, so the data of lane *p* retraces the links of its
+forward path. Return stage 1 then joins banks 2k and 2k+1, the pair that shares
+forward stage-3 switch *k*, and sits in that pair's channel. A round that
+passes forward also passes back. Where merged lanes share the return path of
+their group, the switch broadcasts one input to both outputs.
+
+Switch settings are computed ahead of the network from the set of active lanes
+and their banks, and travel with the payload:
+
+* forward, stage *k*: each link takes its valid bit and the select bit of the
+  active lane whose path uses it (``p[3-k]``);
+* return, stage *k*: each lane-side link takes the valid bit and the bank bit
+  (``b[3-k]``, return stage 1 uses ``b[0]``) of the receiving lane whose path
+  uses it.
+
+Settings are a table of ``stride[2:1]`` and ``A_0[2:0]`` on the fast path, and
+the same function of the round's lanes in the sorter. Both use one function.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Content
+     - Placement
+   * - 1
+     - P0
+     - Input registers, all lane and sequencer inputs, stall flop
+     - Under the south pins
+   * - 2
+     - P1
+     - Lane addresses, bank and row, path select, fast-path settings, payload
+     - Lower band, by lane
+   * - 3
+     - F1
+     - Forward stage 1 (payload 138 bits: data 128, row 8, store 1, valid 1)
+     - Middle band
+   * - 4
+     - F2
+     - Forward stage 2
+     - Middle band
+   * - 5
+     - F3
+     - Forward stage 3, bank input register (address, write enable, enable,
+       data)
+     - Bank channel
+   * - 6
+     - SRAM
+     - Samples F3
+     - North row
+   * - 7
+     - R1
+     - Return stage 1, taken straight from ``rd_out``
+     - Channel of the bank pair
+   * - 8
+     - R2
+     - Return stage 2
+     - Middle band
+   * - 9
+     - R3
+     - Return stage 3, output register (``pe_rdata``, ``pe_rvalid``,
+       ``seq_rindexed``)
+     - Under the south pins
+
+The linear load latency is L = 9 cycles against a limit of 10. The tenth cycle
+is kept in reserve for a crossing that placed timing shows cannot close.
+
+Irregular vectors add two stages between P1 and F1. CM registers the merge
+groups, the conflict matrix and the pending set one cycle after P1. RND
+registers each round's lane select and its switch settings. F1 then takes the
+round's payload from the P1 registers, which hold the vector until its last
+round has been injected.
+
+Every network stage register, each return-buffer lane and each bank has a clock
+gate enabled by its valid bit. ``CTRL[2]`` and ``scan_en`` hold them open.
+
+Conflict sorter
+---------------
+
+Lane order is the reference: an irregular vector behaves as if its valid lanes
+were performed one at a time, lane 0 first. The sorter keeps that order with
+three rules.
+
+Merge groups (CM)
+   A valid load *j* joins the group of the lowest valid load *i < j* of the same
+   address when no valid store to that address lies between them in lane order.
+   Every other valid lane leads its own group. Only leaders are sent forward;
+   the members of a group get the leader's data by a broadcast in the return
+   network. A member is counted in ``MERGE_COUNT``.
+
+Conflict matrix (CM)
+   Leaders *i* and *j* conflict if any lane of one group shares a forward link
+   with any lane of the other (stage *k*: ``i[2-k:0] == j[2-k:0]`` and
+   ``bank_i[2:3-k] == bank_j[2:3-k]``, where *i* and *j* here are the lanes).
+   Two groups on one bank always conflict.
+
+Round select (RND)
+   ``sel_i = pend_i & AND over j < i of !(pend_j & C_ij)``, over the leaders.
+   The pending set starts as all leaders and loses ``sel`` at each issued
+   round. A leader never passes an earlier pending leader it conflicts with,
+   which keeps lane order for every address. The lowest pending leader always
+   issues, so a vector takes at most 8 rounds. The loop ``pend -> sel -> pend``
+   is two gate levels and the register.
+
+A round carries the selected leaders forward and, for the return network, every
+load lane of the selected groups. Its settings are computed from ``sel`` and the
+banks and registered in RND with it.
+
+Worked cases (all loads unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector
+     - Rounds
+     - Merged
+   * - stride 4 (banks 0, 4, 0, 4, ...)
+     - 4
+     - 0
+   * - stride 1024 (two addresses in one bank)
+     - 2
+     - 6
+   * - stride 512 (four rows of one bank, each read by two lanes)
+     - 4
+     - 4
+   * - stride 8 (eight rows of one bank)
+     - 8
+     - 0
+   * - stride 2
+     - 2
+     - 0
+   * - eight stores to one address
+     - 8
+     - 0
+   * - lane 3 stores A, lanes 1 and 6 load A
+     - 3
+     - 0
+   * - bit-reversed banks (lane *p* to bank rev(*p*))
+     - 2
+     - 0
+   * - indexed, lane-private bins (bank = lane)
+     - 1
+     - 0
+   * - no valid lane
+     - 0
+     - 0
+
+Return buffer and delivery
+--------------------------
+
+The return buffer has ``RETURN_DEPTH`` entries, each 8 lanes x 128 bits. An
+irregular vector with at least one valid load lane takes a free entry at the
+edge its first round is registered in RND; while no entry is free the sorter
+issues nothing and the stall stays high. An entry freed at edge *d* can be taken
+again at edge *d+1*. A vector without load lanes takes no entry.
+
+Each round carries its entry number, a last-round flag and its receiving lanes
+down the pipeline. At R3, the results of a round that is not the last are
+written into their lanes of the entry and nothing is shown. The last round shows
+the whole vector: lanes it receives come from the return network and the other
+load lanes from the entry. The entry is freed at that edge. The delivery
+therefore occupies the output slot of the last round and never meets a fast-path
+result.
+
+Stall
+-----
+
+``seq_stall`` is a register next to the sequencer pins, ORed with the core's
+synchronized reset. At each edge it loads 1 when any of these holds:
+
+* the vector taken at this edge is irregular (from ``seq_mode`` and
+  ``seq_stride[0]``);
+* P0 or P1 holds an irregular vector before the edge;
+* the sorter holds a vector before the edge and, after this edge, it will
+  either still lack an entry it needs or have pending leaders that do not all
+  issue in one round.
+
+The last rule is the early release. A vector taken at the edge after the stall
+falls reaches F1 two edges later, by which time the sorter has injected the
+last round. The release is judged on the pending set (no two remaining leaders
+conflict), never on a round being registered, so a vector with no valid lane
+also ends the stall. With an entry free, a one-round vector holds the sorter for
+three cycles, so the sorter alone accepts one vector in four cycles.
+
+Indexed rate
+~~~~~~~~~~~~
+
+An entry is held from the first round (RND) to delivery (R3), 8 edges later,
+and can be taken again one edge after it is freed. A stream of one-round
+irregular vectors is then limited by the entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RETURN_DEPTH``
+     - Cycles per vector
+   * - 1
+     - 9
+   * - 2
+     - 4.5
+   * - 3 or 4
+     - 4 (the sorter's own rate)
+
+Resets
+------
+
+Each reset is synchronized by two flip-flops in its own domain and acts
+synchronously, since ASAP7 scan flip-flops have no asynchronous reset. The core
+reset clears pipeline valid bits, the sorter, entries, counters and ``CTRL``.
+SRAM contents, the data registers of the pipeline and the return buffer are not
+reset.
+
+The register handshake survives a reset of either side. On the register side
+the request is registered in ``reg_clk`` (forced low in reset) before it is
+synchronized into ``clk``. On the core side the request synchronizer, the
+acknowledge flop and the read-data hold register follow the handshake and are
+not cleared by the core reset. The access itself is held off while the core is
+in reset, so a transfer that straddles a core reset completes once, after it.
+The acknowledge is synchronized back into ``reg_clk`` and delayed by one more
+flop. ``reg_rdata`` is a ``reg_clk`` register loaded when that delayed
+acknowledge rises, so it changes only with ``reg_ack``. ``reg_ack`` is the
+delayed acknowledge gated by the register domain's synchronized reset.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Case analysis
+   * - ``func``
+     - 0.909 ns
+     - 10 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+
+The two clocks are asynchronous in ``func``. The only crossings are the
+register handshake (two synchronizers and the qualified address, data and read
+data) and the two reset pins.
+
+Scan uses eight chains stitched by placement. The ``reg_clk`` flip-flops form a
+chain of their own, so no chain changes clock, and no chain ends on the first
+stage of a synchronizer. The clock gates take their test enable from
+``scan_en``.
