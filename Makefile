@@ -1,0 +1,113 @@
+DESIGN := smem
+
+NUM_THREADS ?= 8
+RETURN_DEPTH ?= 2
+FLOORPLAN ?= A
+ifeq ($(filter A B,$(FLOORPLAN)),)
+$(error FLOORPLAN is A or B, not $(FLOORPLAN))
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+BUILD_ROOT := build
+TECH_DIR := $(BUILD_ROOT)/tech
+BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+
+SDC ?= constraints/smem_func.sdc
+
+export NUM_THREADS RETURN_DEPTH FLOORPLAN PLATFORM_DIR TECH_DIR BUILD_DIR SDC
+
+OPENROAD = mkdir -p $(LOG_DIR) && openroad -exit -no_init -threads $(NUM_THREADS) -log $(LOG_DIR)/$(basename $(notdir $@)).log
+
+.DELETE_ON_ERROR:
+.PHONY: all tech synth floorplan pdn place clean FORCE
+
+all: place
+
+-include model/model.mk
+
+# CONTENT STAMPS
+# A stamp lists the sha256 of a stage's inputs and its settings. It is written
+# only when that list changes, and the stage depends on the stamp alone, so a
+# stage reruns when its inputs change in content, never for a newer date.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+YOSYS_VERSION = $(shell yosys -V | tr -cs 'A-Za-z0-9.+' '_')
+OPENROAD_VERSION = $(shell openroad -version | tr -cs 'A-Za-z0-9.+' '_')
+
+# KIT VIEWS
+VT_TAGS := L SL R
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_VIEWS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LIB_DIR)/fakeram_256x128.lib
+CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*)))
+KIT_VIEWS := $(CELL_LEFS) $(SRAM_VIEWS) $(CELL_LIBS)
+
+# TECHNOLOGY
+TECH_SOURCES := $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules KLayout/asap7.lyt)
+TECH_FILES := $(addprefix $(TECH_DIR)/,$(notdir $(TECH_SOURCES)))
+
+tech: $(TECH_FILES)
+
+$(TECH_DIR)/tech.stamp: FORCE
+	$(call stamp,flow/tech/derive_tech.py $(TECH_SOURCES),python=$(shell python3 -V | tr -cs 'A-Za-z0-9.+' '_'))
+
+$(TECH_FILES) &: $(TECH_DIR)/tech.stamp
+	python3 flow/tech/derive_tech.py $(PLATFORM_DIR) $(TECH_DIR)
+
+# SYNTHESIS
+RTL_LIST := flow/rtl_files.txt
+RTL_FILES := $(shell cat $(RTL_LIST))
+SYNTH_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(LIB_DIR)/fakeram_256x128.lib
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,flow/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SYNTH_LIBS),RETURN_DEPTH=$(RETURN_DEPTH) yosys=$(YOSYS_VERSION))
+
+# ABC hangs on a long TMPDIR, so its scratch files go to /tmp.
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	@mkdir -p $(LOG_DIR)
+	TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pins/smem.pins
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v $(TECH_FILES) FORCE
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(TECH_FILES) $(FLOORPLAN_INPUTS) $(SDC) $(KIT_VIEWS),FLOORPLAN=$(FLOORPLAN) NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl
+
+# POWER GRID
+PDN_INPUTS := flow/pdn.tcl
+
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+$(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(PDN_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
+	$(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl
+
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
+	$(OPENROAD) flow/place.tcl
+
+clean:
+	rm -rf $(BUILD_DIR) $(TECH_DIR)
