@@ -376,13 +376,14 @@ writes. Writes to read-only registers are ignored.
 
 Counters are 32 bits wide, wrap, and count only while ``CTRL[0]`` is 1. Writing
 ``CTRL`` with bit 1 set clears every counter at the access. Bit 1 always reads
-0. ``CTRL[2]`` holds every functional clock gate open. A vector is counted in
-``LINEAR_COUNT`` or ``IRREGULAR_COUNT`` at the edge it is taken. Rounds are
-counted as they issue and merged loads when the sorter takes the vector. A
-counter value read over the port is sampled by the core when it performs the
-access.
+0. ``CTRL[2]`` holds every functional clock gate open. Each counter is updated
+one edge after its event: a vector after the edge it is taken, a round after the
+edge it is registered in RND, merged loads after the edge the sorter takes the
+vector, a stall cycle after the cycle. A counter value read over the port is
+sampled by the core when it performs the access.
 
-``STATUS[0]`` is high while the sorter holds a vector. ``STATUS[6:4]`` counts
+``STATUS[0]`` is high while the sorter has pending leaders, so a vector with no
+valid lane never shows it. ``STATUS[6:4]`` counts
 return-buffer entries taken and not yet delivered.
 
 Scan

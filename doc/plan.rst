@@ -156,7 +156,10 @@ round's payload from the P1 registers, which hold the vector until its last
 round has been injected.
 
 Every network stage register, each return-buffer lane and each bank has a clock
-gate enabled by its valid bit. ``CTRL[2]`` and ``scan_en`` hold them open.
+gate enabled by its valid bit, and so do the P0, P1 and R3 lane registers.
+``CTRL[2]`` and ``scan_en`` hold them open. The P1 payload and the return-buffer
+lanes must keep their data while a vector is in the sorter, so they also have a
+load enable of their own and stay correct with the gates held open.
 
 Conflict sorter
 ---------------
@@ -269,21 +272,28 @@ three cycles, so the sorter alone accepts one vector in four cycles.
 Indexed rate
 ~~~~~~~~~~~~
 
-An entry is held from the first round (RND) to delivery (R3), 8 edges later,
-and can be taken again one edge after it is freed. A stream of one-round
-irregular vectors is then limited by the entries:
+A vector of *R* rounds holds the sorter for max(*R*, 2) + 2 cycles. Its entry
+is held from its first round (RND) to delivery (R3), *R* + 7 edges, and can be
+taken again one edge after it is freed. A stream of such vectors runs at the
+slower of the two limits:
 
 .. list-table::
    :header-rows: 1
 
    * - ``RETURN_DEPTH``
-     - Cycles per vector
+     - Cycles per vector, one round
+     - Cycles per vector, two rounds
    * - 1
+     - 8
      - 9
    * - 2
+     - 4
      - 4.5
    * - 3 or 4
-     - 4 (the sorter's own rate)
+     - 4
+     - 4
+
+Four cycles is the sorter's own rate.
 
 Resets
 ------
