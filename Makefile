@@ -1,7 +1,7 @@
 DESIGN := smem
 
 NUM_THREADS ?= 8
-RETURN_DEPTH ?= 2
+RETURN_DEPTH ?= 3
 FLOORPLAN ?= A
 ifeq ($(filter A B,$(FLOORPLAN)),)
 $(error FLOORPLAN is A or B, not $(FLOORPLAN))
@@ -16,14 +16,15 @@ TECH_DIR := $(BUILD_ROOT)/tech
 BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
 LOG_DIR := $(BUILD_DIR)/logs
 
-SDC ?= constraints/smem_func.sdc
+SDC ?= constraints/smem_flow.sdc
+SDC_FILES := $(SDC) constraints/smem_func.sdc
 
 export NUM_THREADS RETURN_DEPTH FLOORPLAN PLATFORM_DIR TECH_DIR BUILD_DIR SDC
 
 OPENROAD = mkdir -p $(LOG_DIR) && openroad -exit -no_init -threads $(NUM_THREADS) -log $(LOG_DIR)/$(basename $(notdir $@)).log
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place clean FORCE
+.PHONY: all tech synth floorplan pdn place groute clean FORCE
 
 all: place
 
@@ -82,7 +83,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pins/smem.pins
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v $(TECH_FILES) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(TECH_FILES) $(FLOORPLAN_INPUTS) $(SDC) $(KIT_VIEWS),FLOORPLAN=$(FLOORPLAN) NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(TECH_FILES) $(FLOORPLAN_INPUTS) $(SDC_FILES) $(KIT_VIEWS),FLOORPLAN=$(FLOORPLAN) NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl
@@ -104,10 +105,22 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl
 place: $(BUILD_DIR)/4_place.odb
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/place.tcl
+
+# EARLY GLOBAL ROUTE
+# Routes the placed netlist, before the clock tree, to judge the floorplan.
+GROUTE_INPUTS := flow/groute.tcl
+
+groute: $(BUILD_DIR)/5_groute.odb
+
+$(BUILD_DIR)/5_groute.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(GROUTE_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_groute.stamp
+	$(OPENROAD) flow/groute.tcl
 
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)
