@@ -21,10 +21,11 @@ SDC_FILES := $(SDC) constraints/smem_func.sdc
 
 export NUM_THREADS RETURN_DEPTH FLOORPLAN PLATFORM_DIR TECH_DIR BUILD_DIR SDC
 
-OPENROAD = mkdir -p $(LOG_DIR) && openroad -exit -no_init -threads $(NUM_THREADS) -log $(LOG_DIR)/$(basename $(notdir $@)).log
+OPENROAD_CMD = openroad -exit -no_init -threads $(NUM_THREADS)
+OPENROAD = mkdir -p $(LOG_DIR) && $(OPENROAD_CMD) -log $(LOG_DIR)/$(basename $(notdir $@)).log
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place groute clean FORCE
+.PHONY: all tech synth floorplan pdn place groute clean FORCE check check-model check-function check-placed check-early check-targets
 
 all: place
 
@@ -122,5 +123,46 @@ $(BUILD_DIR)/5_groute.stamp: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_groute.stamp
 	$(OPENROAD) flow/groute.tcl
 
+# CHECKS
+# The test command of the repository. Sign-off's own checks run through the
+# signoff command; the rest are the flow's own holds on its results.
+SIGNOFF_CONFIG := signoff/smem.toml
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+
+check: check-model check-function check-placed check-early check-targets
+	@echo "check: all passed"
+
+check-model:
+	python3 -m pytest -q model
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints that match nothing show up as STA warnings in the log.
+check-placed: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_CMD) -log $(LOG_DIR)/check_placed.log flow/check_placed.tcl
+	@! grep -E 'STA-0(363|366|367|368|369|471)|There are [0-9]+ (unconstrained|unclocked|input ports missing|output ports missing)' $(LOG_DIR)/check_placed.log
+
+check-early: $(BUILD_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+# The target check must also fail on a pin file with two pins swapped.
+check-targets: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(LOG_DIR)
+	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=flow/pins/smem.pins \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets.log flow/check_targets.tcl
+	sed -e 's/^pe_valid\[0\] /pe_swap /; s/^pe_store\[0\] /pe_valid[0] /; s/^pe_swap /pe_store[0] /' \
+	  flow/pins/smem.pins > $(BUILD_DIR)/swapped.pins
+	! FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=$(BUILD_DIR)/swapped.pins \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_swapped.log flow/check_targets.tcl
+	grep -q 'FAIL pins/order/S' $(LOG_DIR)/check_targets_swapped.log
+
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)
+
+# INDEXED RATE BY RETURN_DEPTH
+.PHONY: rate
+
+rate:
+	bash tests/rate_by_depth.sh

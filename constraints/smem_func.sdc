@@ -68,7 +68,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # RESETS
 # Both reset pins are asynchronous and enter two-flop synchronizers in their own
-# domain. The bound keeps the first stage within one core period.
+# domain. Each gets an arrival at its clock's edge so that the path is timed,
+# and the bound keeps the first stage within one core period.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

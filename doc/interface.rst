@@ -14,7 +14,7 @@ Conventions
   ``[W*p+W-1 : W*p]``.
 * Address arithmetic is modulo 2048. Bank is ``A[2:0]``, row is ``A[10:3]``.
 * ``RETURN_DEPTH`` is the number of return-buffer entries (parameter, 1 to 4,
-  set to 2).
+  set to 3).
 
 Ports
 -----
@@ -248,6 +248,8 @@ Outcomes where requests meet
      - lane 7's data remains; 8 rounds
    * - loads of one address with no store between them in lane order
      - merged: one SRAM read, the result broadcast to every merged lane
+   * - load, store, load, load on one address (lanes 0 to 3)
+     - lanes 2 and 3 merge, 3 rounds, 1 merged load
    * - stride 1024 (even lanes on one address, odd lanes on another, one bank)
      - 2 rounds, 6 merged loads
    * - stride 4, all loads

@@ -170,7 +170,9 @@ three rules.
 
 Merge groups (CM)
    A valid load *j* joins the group of the lowest valid load *i < j* of the same
-   address when no valid store to that address lies between them in lane order.
+   address that has no valid store to that address between *i* and *j* in lane
+   order. For load, store, load, load on one address, lanes 2 and 3 form a
+   group and lane 0 stands alone.
    Every other valid lane leads its own group. Only leaders are sent forward;
    the members of a group get the leader's data by a broadcast in the return
    network. A member is counted in ``MERGE_COUNT``.

@@ -36,8 +36,12 @@ source $flow_dir/scan_stitch.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement -verbose
+
+# Buffers from repair join the supply nets.
+global_connect
 
 # REPORTS
 estimate_parasitics -placement
