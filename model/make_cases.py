@@ -47,28 +47,6 @@ def tag(serial, lane):
     return serial << 3 | lane
 
 
-def ambiguous_merge(vector):
-    """True where merging the lowest load and merging loads since the last store give different groups."""
-    by_address = {}
-    for lane, is_store, address in vector.requests():
-        by_address.setdefault(address, []).append(is_store)
-    for kinds in by_address.values():
-        seen_load = False
-        for index, is_store in enumerate(kinds):
-            if is_store and seen_load:
-                rest = kinds[index + 1:]
-                run = 0
-                for later in rest:
-                    if later:
-                        break
-                    run += 1
-                if run >= 2:
-                    return True
-            if not is_store:
-                seen_load = True
-    return False
-
-
 class Trace:
     def __init__(self, depth, seed):
         self.depth = depth
@@ -99,9 +77,6 @@ class Trace:
                         stride=stride & ADDRESS_MASK, valid=valid & ALL, store=store & ALL,
                         pe_addr=tuple(a & ADDRESS_MASK for a in pe_addr),
                         wdata=tuple(tag(self.serial, p) for p in range(LANES)))
-        # The two readings of the merge rule part only on such vectors, so drop stores until they agree.
-        while vector.irregular and ambiguous_merge(vector):
-            vector.store &= ~(1 << vector.store.bit_length() - 1)
         self.serial += 1
         return self.sequencer.present(vector, new=True)
 
@@ -343,6 +318,39 @@ def scenario_irregular(t):
         vector = Inputs(mode=INDEXED, valid=ALL, store=0b01000100, pe_addr=tuple(layout))
         rounds = len(select_rounds(vector.requests())[0])
         checked_case(t, "loads around stores", lambda: t.indexed(layout, store=0b01000100), rounds, 3)
+
+    # loads and stores of one address in every order
+    for _ in range(2):
+        address = rng.randrange(2048)
+        others = [rng.randrange(2048) for _ in range(4)]
+        checked_case(t, "load, store, load, load", lambda: t.indexed([address] * 4 + others, valid=0x0F, store=0x02),
+                     3, 1)
+        t.linear(address, 1)
+    for store in range(256):
+        address = rng.randrange(2048)
+        t.indexed([address] * LANES, store=store)
+        if store % 8 == 7:
+            t.linear(address, 1)
+    t.drain()
+    t.read_counters()
+    for store in range(256):
+        address = rng.randrange(2048)
+        valid = rng.randrange(256)
+        t.indexed([address] * LANES, valid=valid | store, store=store)
+    t.drain()
+    t.read_counters()
+
+    # two rows of one bank, loads and stores interleaved
+    for trial in range(96):
+        first = rng.randrange(2048)
+        second = (first + 8 * rng.randrange(1, 256)) & ADDRESS_MASK
+        addresses = [rng.choice([first, second]) for _ in range(LANES)]
+        t.indexed(addresses, valid=rng.choice([ALL, rng.randrange(256)]), store=rng.randrange(256))
+        if trial % 4 == 3:
+            t.linear(first, 1)
+            t.linear(second, 1)
+    t.drain()
+    t.read_counters()
 
     # back to back irregular, entry waits, mode order
     for _ in range(3):

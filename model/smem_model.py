@@ -89,12 +89,13 @@ def merge_groups(requests):
     for index, (lane, is_store, address) in enumerate(requests):
         leader = lane
         if not is_store:
-            earlier_loads = [r for r in requests[:index] if not r[1] and r[2] == address]
-            if earlier_loads:
-                lowest = earlier_loads[0][0]
-                store_between = any(r[1] and r[2] == address and lowest < r[0] < lane for r in requests)
+            for earlier, earlier_store, earlier_address in requests[:index]:
+                if earlier_store or earlier_address != address:
+                    continue
+                store_between = any(s and a == address and earlier < p < lane for p, s, a in requests)
                 if not store_between:
-                    leader = leader_of[lowest]
+                    leader = leader_of[earlier]
+                    break
         leader_of[lane] = leader
         groups.setdefault(leader, []).append(lane)
     return groups

@@ -7,7 +7,7 @@ import make_cases
 from smem_model import (
     ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, ERROR_COUNT, ID, INDEXED, IRREGULAR_COUNT,
     LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, RESERVED, ROUND_COUNT, STALL_COUNT, STATUS, UNKNOWN,
-    Inputs, Sequencer, SmemModel, perform_in_lane_order, perform_in_rounds, select_rounds,
+    Inputs, Sequencer, SmemModel, merge_groups, perform_in_lane_order, perform_in_rounds, select_rounds,
 )
 
 ALL_LANES = 0xFF
@@ -82,6 +82,7 @@ WORKED_CASES = [
      Inputs(mode=INDEXED, base=300, valid=0b01001010, store=0b00001000), 3, 0),
     ("bit-reversed banks", loads(mode=INDEXED, pe_addr=tuple(8 * p + bit_reversed(p) for p in range(LANES))), 2, 0),
     ("lane-private bins", loads(mode=INDEXED, base=1280, pe_addr=tuple(8 * (5 - p) + p for p in range(LANES))), 1, 0),
+    ("load, store, load, load", Inputs(mode=INDEXED, base=413, valid=0b1111, store=0b0010), 3, 1),
     ("no valid lane", Inputs(mode=INDEXED), 0, 0),
     ("no valid lane, even stride", Inputs(mode=LINEAR, stride=6), 0, 0),
 ]
@@ -112,6 +113,106 @@ def test_rounds_keep_lane_order():
         by_round = list(memory)
         assert perform_in_rounds(by_round, vector) == expected
         assert by_round == by_lane
+
+
+# MERGES AROUND STORES
+
+def one_by_one(memory, vector):
+    results = {}
+    memory = dict(memory)
+    start = vector.base + vector.offset
+    for lane in range(LANES):
+        if not vector.valid >> lane & 1:
+            continue
+        address = (start + vector.pe_addr[lane]) & ADDRESS_MASK
+        if vector.store >> lane & 1:
+            memory[address] = vector.wdata[lane]
+        else:
+            results[lane] = memory[address]
+    return results, memory
+
+
+def merges_expected(vector):
+    """A load merges when the request before it to its address, if any, is a load."""
+    last_kind = {}
+    merged = 0
+    start = vector.base + vector.offset
+    for lane in range(LANES):
+        if not vector.valid >> lane & 1:
+            continue
+        address = (start + vector.pe_addr[lane]) & ADDRESS_MASK
+        is_store = bool(vector.store >> lane & 1)
+        merged += not is_store and last_kind.get(address) == "load"
+        last_kind[address] = "store" if is_store else "load"
+    return merged
+
+
+def check_against_one_by_one(vector):
+    addresses = set(vector.addresses())
+    before = {a: f"old{a}" for a in addresses}
+    expected_results, expected_memory = one_by_one(before, vector)
+    memory = [frozenset([f"old{a}"]) for a in range(2048)]
+    results = perform_in_rounds(memory, vector)
+    for lane in range(LANES):
+        want = expected_results.get(lane)
+        assert results[lane] == (None if want is None else frozenset([want])), (vector, lane)
+    for address in addresses:
+        assert memory[address] == frozenset([expected_memory[address]]), (vector, address)
+
+
+def test_load_store_load_load_groups():
+    vector = Inputs(mode=INDEXED, base=413, valid=0b1111, store=0b0010, wdata=tuple(f"lane{p}" for p in range(LANES)))
+    assert merge_groups(vector.requests()) == {0: [0], 1: [1], 2: [2, 3]}
+    rounds, merged = select_rounds(vector.requests())
+    assert rounds == [[0], [1], [2]] and merged == 1
+    memory = [frozenset(["old"])] * 2048
+    results = perform_in_rounds(memory, vector)
+    assert results[:4] == [frozenset(["old"]), None, frozenset(["lane1"]), frozenset(["lane1"])]
+    check_against_one_by_one(vector)
+
+
+@pytest.mark.parametrize("pattern,groups", [
+    ("LSLL", {0: [0], 1: [1], 2: [2, 3]}),
+    ("LLSLL", {0: [0, 1], 2: [2], 3: [3, 4]}),
+    ("LSLSLL", {0: [0], 1: [1], 2: [2], 3: [3], 4: [4, 5]}),
+    ("SLLSL", {0: [0], 1: [1, 2], 3: [3], 4: [4]}),
+    ("L.S.L.LL", {0: [0], 2: [2], 4: [4, 6, 7]}),
+    ("LLLSSLLL", {0: [0, 1, 2], 3: [3], 4: [4], 5: [5, 6, 7]}),
+])
+def test_interleaved_groups_on_one_address(pattern, groups):
+    valid = sum(1 << p for p, kind in enumerate(pattern) if kind != ".")
+    store = sum(1 << p for p, kind in enumerate(pattern) if kind == "S")
+    vector = Inputs(mode=INDEXED, base=1999, valid=valid, store=store, wdata=tuple(range(LANES)))
+    assert merge_groups(vector.requests()) == groups
+    merged = sum(len(lanes) - 1 for lanes in groups.values())
+    assert rounds_of(vector) == (len(groups), merged)
+    check_against_one_by_one(vector)
+
+
+def test_every_pattern_on_one_address():
+    for kinds in itertools.product("-LS", repeat=LANES):
+        valid = sum(1 << p for p, kind in enumerate(kinds) if kind != "-")
+        store = sum(1 << p for p, kind in enumerate(kinds) if kind == "S")
+        vector = Inputs(mode=INDEXED, base=645, valid=valid, store=store, wdata=tuple(range(LANES)))
+        merged = merges_expected(vector)
+        assert rounds_of(vector) == (bin(valid).count("1") - merged, merged), kinds
+        check_against_one_by_one(vector)
+
+
+@pytest.mark.parametrize("second", [8, 1024, 1, 5])
+def test_two_addresses_interleaved(second):
+    rng = random.Random(second)
+    first = 264
+    one_bank = (first ^ (first + second)) & 7 == 0
+    for trial in range(1500):
+        pe_addr = tuple(rng.choice([0, second]) for _ in range(LANES))
+        vector = Inputs(mode=INDEXED, base=first, valid=rng.choice([0xFF, rng.randrange(256)]),
+                        store=rng.randrange(256), pe_addr=pe_addr, wdata=tuple(range(LANES)))
+        rounds, merged = rounds_of(vector)
+        assert merged == merges_expected(vector)
+        if one_bank:
+            assert rounds == bin(vector.valid).count("1") - merged
+        check_against_one_by_one(vector)
 
 
 def test_lane_order_outcomes():
@@ -301,7 +402,7 @@ def test_register_map():
 
 
 def test_case_files_are_current():
-    for name in ("linear", "registers"):
+    for name in make_cases.SCENARIOS:
         for file_name, text in make_cases.build(name).items():
             assert (make_cases.CASES / file_name).read_text() == text, file_name
 

@@ -850,6 +850,54 @@ module smem_tb;
     status_ring[cycle % STATUS_RING] = {25'd0, head[H_ENTRIES +: 3], 2'd0, head[H_STALL], head[H_BUSY]};
   endtask
 
+  // TWO-ROUND STREAM
+  // With +two_round_stream the workload run ends with stride-2 loads back to back. No trace covers these
+  // cycles, so each delivery is held only to the expected-result queue.
+
+  localparam int TWO_ROUND_VECTORS = 41;
+  localparam int TWO_ROUND_SKIP = 8;
+
+  longint two_round_first = -1;
+  longint two_round_last = -1;
+
+  task automatic watch_deliveries();
+    @(negedge clk);
+    if (pe_rvalid != '0)
+      check_delivery(pe_rvalid, seq_rindexed);
+  endtask
+
+  task automatic two_round_stream();
+    int taken;
+    longint limit;
+    taken = 0;
+    watchdog_cycles = cycle + 20 * TWO_ROUND_VECTORS + 2000;
+    while (taken < TWO_ROUND_VECTORS) begin
+      watch_deliveries();
+      seq_mode = 2'd1;
+      seq_base = 11'(16 * taken);
+      seq_offset = '0;
+      seq_stride = 11'd2;
+      pe_valid = '1;
+      pe_store = '0;
+      if (!seq_stall) begin
+        take_vector();
+        if (taken == TWO_ROUND_SKIP)
+          two_round_first = cycle;
+        two_round_last = cycle;
+        taken++;
+      end
+    end
+
+    // The last vector is still presented up to the next edge, so the inputs go idle one cycle later.
+    limit = cycle + 40;
+    do begin
+      watch_deliveries();
+      seq_mode = 2'd0;
+    end while (fifo_head != fifo_tail && cycle < limit);
+    if (fifo_head != fifo_tail)
+      fail($sformatf("%0d results of the two-round stream never shown", fifo_tail - fifo_head));
+  endtask
+
   // CORE RESET IN EACH PHASE OF A REGISTER TRANSFER
 
   task automatic core_reset_pulse(input int cycles);
@@ -1008,6 +1056,12 @@ module smem_tb;
 
     if (test_name == "core_reset")
       core_reset_phases();
+
+    if (test_name == "workload" && $test$plusargs("two_round_stream")) begin
+      two_round_stream();
+      $display("FIGURE two_round_cycles_per_vector %.2f", real'(two_round_last - two_round_first)
+               / real'(TWO_ROUND_VECTORS - 1 - TWO_ROUND_SKIP));
+    end
 
     if (test_name == "workload") begin
       if (linear_cycles == 0 || latency < 0 || indexed_vectors < 2)
