@@ -103,13 +103,17 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 # PLACEMENT
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl
 
-place: $(BUILD_DIR)/4_place.odb
+place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/place.tcl
+
+# LAYOUT PICTURES
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/$*_picture.log flow/picture.tcl
 
 # EARLY GLOBAL ROUTE
 # Routes the placed netlist, before the clock tree, to judge the floorplan.

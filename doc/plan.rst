@@ -344,3 +344,135 @@ Scan uses eight chains stitched by placement. The ``reg_clk`` flip-flops form a
 chain of their own, so no chain changes clock, and no chain ends on the first
 stage of a synchronizer. The clock gates take their test enable from
 ``scan_en``.
+
+Size
+----
+
+Cells were counted at the first synthesis of the full RTL (Yosys, LVT, flops
+mapped to DFFHQNx1, SRAMs and clock gates included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RETURN_DEPTH``
+     - Cells
+     - Of which buffers
+     - Flip-flops
+     - Cell area (um2)
+   * - 1
+     - 41,208
+     - 2,874
+     - 10,444
+     - 16,654
+   * - 2
+     - 45,643
+     - 3,199
+     - 11,477
+     - 17,261
+   * - 3
+     - 50,138
+     - 4,582
+     - 12,510
+     - 17,895
+   * - 4
+     - 53,592
+     - 4,873
+     - 13,535
+     - 18,477
+
+We set ``RETURN_DEPTH`` to 3, the depth nearest 50,000 instances. It also
+keeps two-round vectors at the sorter's own rate (see Indexed rate). The cell
+area includes the eight SRAMs (11,236 um2), so the logic is about 6,660 um2,
+and about 7,800 um2 after scan replacement. Taps, the clock tree and repair add
+to the instance count after placement.
+
+Floorplan
+---------
+
+The die is 2:1. Its core is sized from 48% utilization of the cell area after
+scan replacement plus the SRAM area, rounded up to a 2.16 um grid that keeps
+rows, sites and the SRAM pin pitch aligned with the north core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area after scan replacement
+     - 7,800 um2
+   * - SRAM area
+     - 11,236 um2
+   * - Die
+     - 289.44 x 144.72 um
+   * - Core (2.16 um margin)
+     - 285.12 x 140.40 um
+   * - Utilization at the start of placement
+     - 48%
+
+* The SRAMs sit unrotated (16.72 x 84 um) against the north core edge in four
+  facing pairs. The west copy of each pair is mirrored so that its pins face
+  the 24 um channel that holds forward stage 3, return stage 1 and the bank
+  registers of both banks.
+* Each SRAM has a 2 um keep-out, made by cutting the rows round it.
+* The band below the SRAM row is 54 um high. It holds P0 and R3 under their
+  pins, P1, the sorter and the return buffer in the lower half and the middle
+  network stages above them.
+* South edge: 2,197 pins in the array's order, lane 0 at the west, the
+  sequencer pins between lanes 3 and 4, alternating M5 and M3. Within a lane the
+  write and read data bits alternate so that each bit's input and output sit
+  together. The order is written once in ``flow/pins/smem.pins`` and handed to
+  integration.
+* West edge: ``clk`` and ``reg_clk`` at mid-height, then resets, the register
+  port and scan, on M4.
+
+Two arrangements of the pairs were compared at global route (A, even pitch, and
+B, two pairs pushed to each end). The result and the choice are in the run
+records.
+
+Power grid
+----------
+
+* Followpins on M1 and M2.
+* M5 vertical straps (0.216 um) and M7 vertical straps (0.544 um) on one
+  8.64 um pitch. The M7 straps are the block's VDD and VSS pins, where the
+  chip's grid lands.
+* M6 horizontal straps (0.288 um, 10.8 um pitch) in the band below the SRAM row
+  only. M6 is the only horizontal layer over the SRAMs and the network buses
+  need it, so over the SRAM row M6 is cut back to small via pads under each M7
+  strap. These stacks feed the M5 straps that land on the SRAMs' M4 rails.
+* V6 arrays use a cut pitch of 0.34 by 0.08 um, which the deck's V6 spacing
+  needs.
+
+The budget is 3% of 0.7 V, 21 mV per rail, fed at the M7 straps at the typical
+corner. We plan at most 15 mV at any node. Each SRAM counts about 9 mW (its own
+Liberty power plus the specified 6 mW), about 13 mA. Estimated along the SRAM
+path, the drop is 6 to 7 mV (vias about 3.5 mV, M5 about 2.5 mV).
+
+Timing budgets
+--------------
+
+* Period 909 ps, setup uncertainty 27 ps, 5% late and early derate on cells
+  and wires, SS 0.63 V 100 C. About 770 ps are left per stage after
+  clock-to-output and setup.
+* The SRAM has a typical view only, so its arcs carry 10%. Its 218 ps
+  clock-to-output feeds R1 directly. Its 50 ps input hold is met by clocking it
+  early or by hold buffers in the channel.
+* The PE budget of 360 ps leaves about 450 ps inside for P0 and R3, and the
+  sequencer budget of 450 ps leaves about 360 ps for the stall decision next to
+  its pins. Registers on port paths must lie within 30 ps of the mean clock
+  arrival.
+* Vt: LVT by default. Synthesis maps to LVT only and repair may swap to SLVT on
+  failing paths, at most 25% of instances.
+* In the implementation flow the shift enable is left free and bounded at the
+  shift period, because in functional operation it is held at 0.
+
+Derived technology
+------------------
+
+``make tech`` derives the seven-layer technology from the installed kit. It
+removes M8, M9, V7 and V8 and every via and rule that names them from the
+technology LEF, the track and RC scripts and the extraction rules, and leaves
+every other definition byte for byte as the kit has it. V9 and the pad layer,
+which sit on M9 and have nothing to land on, go with them. With V9 left in, it
+lies directly over M7 and the detailed router fails as soon as a signal uses
+M7. The derived files are compared with the kit's in the script itself.

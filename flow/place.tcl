@@ -53,9 +53,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == output"]
 
 write_db $build_dir/4_place.odb
-
-# The picture is drawn without a display.
-set ::env(QT_QPA_PLATFORM) offscreen
-gui::show "" false
-save_image -resolution 0.2 -display_option [list Nets/Power false] -display_option [list Nets/Ground false] \
-  $build_dir/4_place.png
