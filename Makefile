@@ -2,7 +2,7 @@ DESIGN := smem
 
 NUM_THREADS ?= 8
 RETURN_DEPTH ?= 3
-FLOORPLAN ?= A
+FLOORPLAN ?= B
 ifeq ($(filter A B,$(FLOORPLAN)),)
 $(error FLOORPLAN is A or B, not $(FLOORPLAN))
 endif
@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 # PLACEMENT
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl
 
-place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
+place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png $(BUILD_DIR)/4_congestion.png
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
@@ -114,6 +114,9 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 # LAYOUT PICTURES
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/$*_picture.log flow/picture.tcl
+
+$(BUILD_DIR)/4_congestion.png: $(BUILD_DIR)/4_place.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/4_congestion.log flow/congestion.tcl
 
 # EARLY GLOBAL ROUTE
 # Routes the placed netlist, before the clock tree, to judge the floorplan.

@@ -69,8 +69,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/smem_func.sdc",
-      "constraints/smem_shift.sdc"
+      "constraints/smem_func.sdc"
     ]
   },
   "goal": {

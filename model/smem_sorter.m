@@ -201,6 +201,11 @@ begin
   end;
 end;
 
+function group(x: lane_t): lane_t;
+begin
+  if round.recv[x] then return round.source[x]; else return x; end;
+end;
+
 procedure inject_round();
 var
   read: array [lane_t] of value_t;
@@ -222,6 +227,18 @@ begin
           read[i] := memory[r.address];
         else
           memory[r.address] := r.data;
+        end;
+      end;
+    end;
+  end;
+
+  -- every lane of the round's groups, forward and back
+  for x: lane_t do
+    for y: lane_t do
+      if x < y & (round.sel[x] | round.recv[x]) & (round.sel[y] | round.recv[y]) then
+        if group(x) != group(y) then
+          assert !share_link(x, p1.lane[x].address, y, p1.lane[y].address)
+            "round does not pass the network";
         end;
       end;
     end;

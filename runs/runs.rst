@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow. Times are in ps at SS with the functional
+constraints, TNS summed over endpoints. Hold, detailed routing and DRC are not
+reached yet ("not run"). Records explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-depth1..4
+     - 3527c49
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16,654 to 18,477
+     - synthesis-size
+   * - fp-A-first
+     - edcb96b
+     - early global route
+     - -3,700
+     - -21,771,516
+     - not run
+     - 0
+     - not run
+     - 19,374
+     - floorplan-ab
+   * - fp-B-first
+     - edcb96b
+     - early global route
+     - -3,286
+     - -19,424,564
+     - not run
+     - 0
+     - not run
+     - 19,328
+     - floorplan-ab
+   * - fp-A
+     - 69a9920
+     - early global route
+     - +20.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 19,389
+     - floorplan-ab
+   * - fp-B
+     - 69a9920
+     - early global route
+     - +28.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 19,338
+     - floorplan-ab
+   * - rate-depth1..4
+     - 3527c49
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - rate-by-depth
