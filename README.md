@@ -1,0 +1,105 @@
+# Kimolos-SMEM
+
+Kimolos-SMEM is the shared vector memory of one cluster of eight PEs in a camera
+SoC's vision array. It holds 32 KB in eight 256x128 SRAM banks and serves one
+vector of eight 128-bit lane requests per cycle. Odd-stride linear vectors pass
+a pipelined 8x8 omega network at a fixed load latency of 9 cycles. All other
+vectors are split into conflict-free rounds by a sorter, with the array stalled,
+and their results are reassembled in a return buffer. Read data comes back
+through a mirrored second omega network. A four-phase register port on its own
+clock gives configuration and conflict counters. The block is implemented flat
+in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
+
+![Placed layout, floorplan B](runs/floorplan-ab/place_B.png)
+
+The block is **not signed off**. It has been taken through placement and an
+early global route; the clock tree, routing, GDS and the whole sign-off run are
+still open.
+
+## Targets and results
+
+| Target | Limit | Result | From |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.1 ps placed, ideal clock (estimate, typical-only SRAM view) | run fp-B |
+| Hold at FF | slack >= 0 | not run | |
+| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, commit 3527c49 |
+| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, commit 3527c49 |
+| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2 | 4.00 cycles at depth 3 (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4) | bench `workload`, run rate-depth1..4 |
+| Size | 45,000 to 55,000 instances | 50,138 cells synthesized, 55,239 placed with taps | runs synth-depth3, fp-B |
+| SLVT share | at most 25% | 1 of 55,239 after placement | run fp-B |
+| Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die, 48.0% | run fp-B |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run fp-B |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | derived technology stops at M7; no GDS yet | |
+| Static IR drop | 3% per rail | not run | |
+| DRC, LVS | no error class beyond a stock block's | not run | |
+
+Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
+
+## Status
+
+Closed:
+
+* Specification (`doc/plan.rst`, `doc/interface.rst`), review findings
+  (`doc/design_review.rst`), protocol models (`doc/models.rst`).
+* Full RTL at `RETURN_DEPTH` 3, Python reference model, self-checking
+  testbench of nine runs. Sign-off's `design`, `bench`, `coverage` (100% lines
+  and branches) and `mutants` (29 of 30 and 20 of 20) pass.
+* Derived seven-layer technology, synthesis, floorplan B (chosen over A),
+  power grid, scan replacement and stitching (eight chains), placement meeting
+  setup at SS with ideal clocks, early global route without overflow.
+* `signoff run --early` on the placed database passes (lock, placement taps,
+  sdc, constrained, exceptions).
+
+Open:
+
+* Clock tree, hold repair, detailed routing, ECO, GDS and views.
+* The whole sign-off run in both modes, the scan shift simulation, the
+  four-state simulation and the other own scripts that need a routed block.
+* Static IR drop, DRC and LVS.
+* RTL freeze and the fixed outline.
+
+Known weaknesses:
+
+* One mutant survives: entry 2's write select stuck at 1 in the return buffer.
+  No port-level test can see it, because one vector at a time writes the return
+  buffer and each delivery reads only lanes that its own rounds wrote.
+* The derived technology also removes V9 and the pad layer, which sit on M9.
+  With V9 left directly over M7 the detailed router fails.
+* SRAM timing rests on the kit's typical-only abstract, so SRAM path figures
+  are estimates.
+
+## Tools
+
+The project needs these tools on the PATH: the `signoff` command (the
+project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`,
+OpenROAD, Verilator, Python 3 with pytest, GNU make, and rumur for `make model`.
+The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make check
+
+It runs the model tests, sign-off's `lock`, `design`, `bench` and `mutants`
+checks, the flow through placement, the own checks of the placed design, and
+`signoff run --early` on the placed database.
+
+Other targets: `make tech`, `synth`, `floorplan`, `pdn`, `place`, `groute`,
+`model` (Murphi models, outside CI), `rate` (indexed rate by depth).
+`NUM_THREADS` (default 8), `RETURN_DEPTH` (3) and `FLOORPLAN` (B) can be set on
+the command line. Stages rerun when the content of their inputs changes.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench and the SRAM simulation model |
+| `model/` | Python reference model, case generator, Murphi models |
+| `tests/` | generated cases, rate script, simulation model of the clock gate |
+| `constraints/` | SDC by mode, and the implementation set |
+| `flow/` | technology derivation, synthesis and stage scripts, pin order, own checks |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, review findings, models |
+| `runs/` | table of runs and their records |
