@@ -313,7 +313,9 @@ acknowledge flop and the read-data hold register follow the handshake and are
 not cleared by the core reset. The access itself is held off while the core is
 in reset, so a transfer that straddles a core reset completes once, after it.
 The acknowledge is synchronized back into ``reg_clk`` and delayed by one more
-flop. ``reg_rdata`` is a ``reg_clk`` register loaded when that delayed
+flop. The register-domain reset clears both, so a short register reset cannot
+leave an old acknowledge standing when it ends. The core's acknowledge flop
+falls with the request even while the core is in reset. ``reg_rdata`` is a ``reg_clk`` register loaded when that delayed
 acknowledge rises, so it changes only with ``reg_ack``. ``reg_ack`` is the
 delayed acknowledge gated by the register domain's synchronized reset.
 

@@ -17,7 +17,7 @@ type
     op: op_t;
     address: address_t;
     data: value_t;           -- stores
-    expect: value_t;         -- loads, from lane-order execution when taken
+    expect: value_t;         -- loads, from the lane-order reference
   end;
 
   vector_t: record

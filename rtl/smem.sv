@@ -129,9 +129,10 @@ module smem
 
   // CORE RESET
   smem_sync u_reset_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (core_rst_n_sync)
+    .clk   (clk),
+    .clear (1'b0),
+    .d     (rst_n),
+    .q     (core_rst_n_sync)
   );
 
   assign core_reset = ~core_rst_n_sync;

@@ -69,9 +69,10 @@ module smem_regs #(
 
   // REGISTER DOMAIN
   smem_sync u_reset_sync (
-    .clk (reg_clk),
-    .d   (reg_rst_n),
-    .q   (reg_rst_n_sync)
+    .clk   (reg_clk),
+    .clear (1'b0),
+    .d     (reg_rst_n),
+    .q     (reg_rst_n_sync)
   );
 
   assign reg_reset = ~reg_rst_n_sync;
@@ -96,13 +97,20 @@ module smem_regs #(
   end
 
   smem_sync u_ack_sync (
-    .clk (reg_clk),
-    .d   (ack_core),
-    .q   (ack_sync)
+    .clk   (reg_clk),
+    .clear (reg_reset),
+    .d     (ack_core),
+    .q     (ack_sync)
   );
 
+  // The returning acknowledge is cleared in reset, so a short register reset
+  // cannot leave an old acknowledge standing when it ends.
   always_ff @(posedge reg_clk) begin
-    ack_delayed <= ack_sync;
+    if (reg_reset) begin
+      ack_delayed <= 1'b0;
+    end else begin
+      ack_delayed <= ack_sync;
+    end
   end
 
   always_ff @(posedge reg_clk) begin
@@ -118,9 +126,10 @@ module smem_regs #(
   // The handshake flops follow the request level and ignore the core reset, so a transfer that
   // straddles the reset is performed once, after it.
   smem_sync u_request_sync (
-    .clk (clk),
-    .d   (request_q),
-    .q   (request_sync)
+    .clk   (clk),
+    .clear (1'b0),
+    .d     (request_q),
+    .q     (request_sync)
   );
 
   assign access = request_sync & ~ack_core & ~core_reset;

@@ -1,6 +1,7 @@
-// Two-flop synchronizer for a level signal.
+// Two-flop synchronizer for a level signal, with a synchronous clear.
 module smem_sync (
   input  logic clk,
+  input  logic clear,
   input  logic d,
   output logic q
 );
@@ -8,8 +9,13 @@ module smem_sync (
   logic capture;
 
   always_ff @(posedge clk) begin
-    capture <= d;
-    q <= capture;
+    if (clear) begin
+      capture <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      capture <= d;
+      q <= capture;
+    end
   end
 
 endmodule
