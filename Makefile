@@ -143,7 +143,7 @@ check-model:
 	python3 -m pytest -q model
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Constraints that match nothing show up as STA warnings in the log.
 check-placed: $(BUILD_DIR)/4_place.odb
