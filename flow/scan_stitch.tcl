@@ -90,6 +90,38 @@ for {set c 0} {$c < $bands} {incr c} {
 }
 lappend chains [serpentine $register_flops]
 
+# Removes a net that drives nothing, with the buffers and ties behind it
+proc remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
 # STITCH
 set tie_net [$block findNet scan_tie_low]
 for {set c 0} {$c < $chain_count} {incr c} {
@@ -115,17 +147,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
   }
 
-  # The RTL ties scan_out low; the port moves onto the last flop's output.
+  # The RTL ties scan_out low; the port moves onto the last flop's output and
+  # the tie with its buffers goes, or the old net would still drive the port's name.
   set scan_out [$block findBTerm "scan_out\[$c\]"]
   set old_net [$scan_out getNet]
   $scan_out connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set iterms [$old_net getITerms]
-    if {[llength $iterms] == 1 && [regexp {^TIE} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      odb::dbNet_destroy $old_net
-    }
-  }
+  remove_dead_driver $old_net
   puts [format "Scan chain %d: %5d flops, %s" $c [llength $chain] \
     [expr {$c == $chain_count - 1 ? "reg_clk" : "clk"}]]
 }

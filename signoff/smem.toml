@@ -2,10 +2,14 @@ include = "signoff/smem.limits.toml"
 design = "design.json"
 patience = 4
 
+# The stage judged; an earlier database can be named with -D stage=4_place
+[vars]
+stage = "9_final"
+
 [files]
 synth = "build/smem/1_synth.v"
-odb = "build/smem/9_final.odb"
-gds = "build/smem/9_final.gds"
+odb = "build/smem/$stage.odb"
+gds = "build/smem/$stage.gds"
 
 # MODES
 [[mode]]
@@ -31,3 +35,42 @@ reason = "scan flip-flops are swapped in and the chains stitched by the implemen
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "only CTRL is writable, and it has three bits"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers shift as chain flops in this mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q_reg"]
+reason = "request level of the register handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core_reg"]
+reason = "acknowledge level of the register handshake, into reg_clk; cleared by the register reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.address_q[*]_reg", "u_regs.wdata_q[*]_reg", "u_regs.write_q_reg"]
+reason = "address, data and direction are held from the request until the acknowledge, and the core uses them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold[*]_reg"]
+reason = "read data is held from the access until the next transfer, and reg_clk loads it only as the synchronized acknowledge rises"
