@@ -25,7 +25,7 @@ OPENROAD_CMD = openroad -exit -no_init -threads $(NUM_THREADS)
 OPENROAD = mkdir -p $(LOG_DIR) && $(OPENROAD_CMD) -log $(LOG_DIR)/$(basename $(notdir $@)).log
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place groute clean FORCE check check-model check-function check-placed check-early check-targets
+.PHONY: all tech synth floorplan pdn place congestion cts groute route eco final clean FORCE check check-model check-function check-placed check-early check-targets
 
 all: place
 
@@ -118,17 +118,86 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 $(BUILD_DIR)/4_congestion.png: $(BUILD_DIR)/4_place.odb flow/congestion.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/4_congestion.log flow/congestion.tcl
 
-# EARLY GLOBAL ROUTE
+# CONGESTION ROUTE
 # Routes the placed netlist, before the clock tree, to judge the floorplan.
-GROUTE_INPUTS := flow/groute.tcl
+CONGESTION_INPUTS := flow/groute.tcl
 
-groute: $(BUILD_DIR)/5_groute.odb
+congestion: $(BUILD_DIR)/4_groute.odb
 
-$(BUILD_DIR)/5_groute.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb $(GROUTE_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+$(BUILD_DIR)/4_groute.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(CONGESTION_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
 
-$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_groute.stamp
+$(BUILD_DIR)/4_groute.odb: $(BUILD_DIR)/4_groute.stamp
 	$(OPENROAD) flow/groute.tcl
+
+# CLOCK TREE
+CTS_INPUTS := flow/cts.tcl
+
+cts: $(BUILD_DIR)/5_cts.odb
+
+$(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(TECH_FILES) $(CTS_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
+	$(OPENROAD) flow/cts.tcl
+
+# ROUTING
+# Global route and its repair first; detailed routing starts from that database.
+GROUTE_INPUTS := flow/route.tcl
+DROUTE_INPUTS := flow/droute.tcl
+
+groute: $(BUILD_DIR)/6_groute.odb
+
+route: $(BUILD_DIR)/7_route.odb
+
+$(BUILD_DIR)/6_groute.stamp: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_cts.odb $(TECH_FILES) $(GROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
+	$(OPENROAD) flow/route.tcl
+
+$(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_groute.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_groute.odb $(TECH_FILES) $(DROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef &: $(BUILD_DIR)/7_route.stamp
+	$(OPENROAD) flow/droute.tcl
+
+# ECO
+ECO_INPUTS := flow/eco.tcl
+
+eco: $(BUILD_DIR)/8_eco.odb
+
+$(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(TECH_FILES) $(ECO_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
+	$(OPENROAD) flow/eco.tcl
+
+# FINAL DATABASE AND HAND-OFF VIEWS
+# The timing views are written one corner a session, so that neither takes the
+# other corner's delays.
+FINAL_INPUTS := flow/final.tcl
+FINAL_FILES := $(addprefix $(BUILD_DIR)/,9_final.odb 9_final.def 9_final.v 9_final_physical.v 9_final.sdc 9_final.spef $(DESIGN).lef)
+TIMING_VIEWS := $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+final: $(FINAL_FILES) $(TIMING_VIEWS) $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.png
+
+$(BUILD_DIR)/9_final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/8_eco.odb $(TECH_FILES) $(FINAL_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+
+$(FINAL_FILES) &: $(BUILD_DIR)/9_final.stamp
+	$(OPENROAD) flow/final.tcl
+
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef
+	VIEW_CORNER=$* $(OPENROAD_CMD) -log $(LOG_DIR)/9_view_$*.log flow/final.tcl
+
+# The fakeram has no layout in the kit and stays an empty cell, as in the stock flow.
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(TECH_DIR)/asap7.lyt $(CELL_GDS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TECH_DIR)/asap7.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/9_gds.log 2>&1
 
 # CHECKS
 # The test command of the repository. Sign-off's own checks run through the
@@ -148,7 +217,7 @@ check-function:
 # Constraints that match nothing show up as STA warnings in the log.
 check-placed: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD_CMD) -log $(LOG_DIR)/check_placed.log flow/check_placed.tcl
+	PLACE_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_CMD) -log $(LOG_DIR)/check_placed.log flow/check_placed.tcl
 	@! grep -E 'STA-0(363|366|367|368|369|471)|There are [0-9]+ (unconstrained|unclocked|input ports missing|output ports missing)' $(LOG_DIR)/check_placed.log
 
 check-early: $(BUILD_DIR)/4_place.odb
@@ -173,3 +242,85 @@ clean:
 
 rate:
 	bash tests/rate_by_depth.sh
+
+# OWN CHECKS
+# Scan shift, four-state reset, Vt mix and GDS layers on the final views. Each
+# has a fault target that plants a fault in a copy and must see its check fail.
+# Before routing, run them on the placed design, for example
+#   make scan-flush xcheck CHECK_NETLIST=build/smem/4_place.v
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_NETLIST ?= $(BUILD_DIR)/9_final.v
+CHECK_DB ?= $(BUILD_DIR)/9_final.odb
+CHECK_GDS ?= $(BUILD_DIR)/9_final.gds
+CELL_MODELS := $(CHECK_DIR)/cell_models.v
+MODEL_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: own-checks own-checks-fault scan-flush scan-flush-fault xcheck xcheck-fault vt-mix vt-mix-fault gds-layers gds-layers-fault
+
+own-checks: scan-flush xcheck vt-mix gds-layers
+
+own-checks-fault: scan-flush-fault xcheck-fault vt-mix-fault gds-layers-fault
+
+$(CELL_MODELS): flow/checks/cell_models.tcl $(MODEL_LIBS)
+	@mkdir -p $(CHECK_DIR)
+	CELL_LIBS="$(MODEL_LIBS)" CELL_MODELS=$@ yosys -q -c flow/checks/cell_models.tcl
+
+$(BUILD_DIR)/4_place.v: $(BUILD_DIR)/4_place.odb flow/checks/write_netlist.tcl
+	CHECK_DB=$< NETLIST=$@ $(OPENROAD_CMD) flow/checks/write_netlist.tcl > /dev/null
+
+# SCAN SHIFT
+scan-flush: $(CHECK_NETLIST) $(CELL_MODELS)
+	python3 flow/checks/scan_flush.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) \
+	  --work $(CHECK_DIR)/scan_flush --jobs $(NUM_THREADS)
+
+# Chain 3 loses a link, which the trace and the shift both see. One flop of
+# chain 5 has its shift enable tied low, which only the shift sees.
+scan-flush-fault: $(CHECK_NETLIST) $(CELL_MODELS)
+	python3 flow/checks/scan_flush.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) \
+	  --work $(CHECK_DIR)/scan_flush_fault --jobs $(NUM_THREADS) --cut-link 3 --tie-enable 5 \
+	  > $(CHECK_DIR)/scan_flush_fault.log; status=$$?; cat $(CHECK_DIR)/scan_flush_fault.log; test $$status -ne 0
+	grep -q '^FAIL trace/chain3:' $(CHECK_DIR)/scan_flush_fault.log
+	grep -q '^FAIL shift/chain3:' $(CHECK_DIR)/scan_flush_fault.log
+	grep -q '^pass trace/chain5:' $(CHECK_DIR)/scan_flush_fault.log
+	grep -q '^FAIL shift/chain5:' $(CHECK_DIR)/scan_flush_fault.log
+
+# FOUR-STATE RESET
+xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
+	python3 flow/checks/xcheck.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) --work $(CHECK_DIR)/xcheck
+
+# The core reset synchronizer's output is left undriven.
+xcheck-fault: $(CHECK_NETLIST) $(CELL_MODELS)
+	python3 flow/checks/xcheck.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) \
+	  --work $(CHECK_DIR)/xcheck_fault --cut-reset rst_n \
+	  > $(CHECK_DIR)/xcheck_fault.log; status=$$?; cat $(CHECK_DIR)/xcheck_fault.log; test $$status -ne 0
+	grep -q '^FAIL unknown/seq_stall:' $(CHECK_DIR)/xcheck_fault.log
+
+# VT MIX
+vt-mix: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_CMD) flow/checks/vt_mix.tcl
+
+# A copy with every third LVT cell swapped to SLVT.
+vt-mix-fault: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) SWAPPED_DB=$(CHECK_DIR)/vt_swapped.odb $(OPENROAD_CMD) flow/checks/vt_swap.tcl
+	CHECK_DB=$(CHECK_DIR)/vt_swapped.odb $(OPENROAD_CMD) flow/checks/vt_mix.tcl \
+	  > $(CHECK_DIR)/vt_mix_fault.log; status=$$?; cat $(CHECK_DIR)/vt_mix_fault.log; test $$status -ne 0
+	grep -q '^FAIL vt/slvt_share:' $(CHECK_DIR)/vt_mix_fault.log
+
+# GDS LAYERS
+gds-layers: $(CHECK_GDS)
+	klayout -b -r flow/checks/gds_layers.py -rd lyp=$(LAYER_PROPERTIES) -rd gds=$(CHECK_GDS)
+
+# Small layouts: a clean one must pass, one with an M8 rectangle and one with
+# a signal pin on M7 must fail.
+gds-layers-fault:
+	@mkdir -p $(CHECK_DIR)/gds
+	klayout -b -r flow/checks/gds_layers.py -rd lyp=$(LAYER_PROPERTIES) -rd cases=$(CHECK_DIR)/gds
+	klayout -b -r flow/checks/gds_layers.py -rd lyp=$(LAYER_PROPERTIES) -rd gds=$(CHECK_DIR)/gds/clean.gds
+	for case in m8_shape m7_signal_pin; do \
+	  klayout -b -r flow/checks/gds_layers.py -rd lyp=$(LAYER_PROPERTIES) -rd gds=$(CHECK_DIR)/gds/$$case.gds \
+	    > $(CHECK_DIR)/gds/$$case.log; status=$$?; cat $(CHECK_DIR)/gds/$$case.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL layers/M8:' $(CHECK_DIR)/gds/m8_shape.log
+	grep -q '^FAIL pins/M7:' $(CHECK_DIR)/gds/m7_signal_pin.log

@@ -8,9 +8,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/5_groute_congestion.rpt
+  -congestion_report_file $build_dir/4_groute_congestion.rpt
 
-write_db $build_dir/5_groute.odb
+write_db $build_dir/4_groute.odb
 
 # ROUTED WIRING AT VERTICAL CUTS
 # Demand is the number of nets whose guides on a horizontal layer cross the cut.

@@ -59,6 +59,8 @@ module smem_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   longint cycle = 0;            // clk edges seen
+  longint clk_rise_ps = 0;
+  bit reg_release_ahead = 1'b0;
   longint reg_cycle = 0;        // reg_clk edges seen
 
   // DUT PORTS
@@ -234,16 +236,24 @@ module smem_tb;
     end
   end
 
+  // A release asked for with reg_release_ahead lands in the step of the next rising edge, before the edge, so
+  // that edge already samples reg_rst_n high. No other process can order itself that way against the clock.
   initial begin : register_clock
     #(reg_phase_ns);
     forever begin
-      #(reg_period_ns / 2.0) reg_clk = 1'b1;
+      #(reg_period_ns / 2.0);
+      if (reg_release_ahead) begin
+        reg_rst_n = 1'b1;
+        reg_release_ahead = 1'b0;
+      end
+      reg_clk = 1'b1;
       #(reg_period_ns / 2.0) reg_clk = 1'b0;
     end
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_ps = $rtoi($realtime * 1000.0 + 0.5);
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
   end
@@ -1005,6 +1015,187 @@ module smem_tb;
     idle_expected = 1'b0;
   endtask
 
+  // HANDSHAKE ACROSS BOTH RESETS
+
+  bit feeding = 1'b0;
+  longint fed_vectors = 0;
+
+  // counted stride-1 vectors
+  task automatic feed_linear();
+    seq_stride = 11'd1;
+    seq_offset = '0;
+    pe_valid = '0;
+    @(negedge clk);
+    while (feeding) begin
+      seq_mode = 2'd1;
+      if (!seq_stall)
+        fed_vectors++;
+      @(negedge clk);
+    end
+    seq_mode = 2'd0;
+  endtask
+
+  task automatic expect_quiet_ack(input int cycles, input string what);
+    repeat (cycles) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack rose with no request, %s", what));
+        return;
+      end
+    end
+  endtask
+
+  // A CTRL write is taken while the core is in reset, then a register reset cuts it and the master puts the
+  // next transfer on the pins. Gives the next transfer's read data and the vectors taken by its take edge and
+  // by its acknowledge.
+  task automatic stale_request(input logic [31:0] old_data, input bit new_write, input logic [31:0] new_data,
+                               output logic [31:0] value, output longint vectors_at_take,
+                               output longint vectors_at_ack);
+    longint period_ps;
+    longint clear_edge_ps;
+    longint sample_ps;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+    // old write, held off by the core reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_addr = A_CTRL;
+    reg_write = 1'b1;
+    reg_wdata = old_data;
+    reg_req = 1'b1;
+    transfers++;
+    repeat (2) @(negedge reg_clk);
+
+    // register reset; next transfer on the pins once it is up, reg_req kept high
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_addr = A_CTRL;
+    reg_write = new_write;
+    reg_wdata = new_data;
+    clear_edge_ps = $rtoi(($realtime + reg_period_ns / 2.0) * 1000.0 + 0.5);
+
+    // The reset clears request_q at the coming reg_clk edge, and the core's synchronizer holds the old request
+    // for two clk edges more. Release rst_n so that it is first sampled two clk edges before the first edge
+    // after the clear: the core then performs the old access on that edge, after address_q has seen the clear
+    // and with the pins already moved on.
+    forever begin
+      @(negedge clk);
+      sample_ps = clk_rise_ps + period_ps;
+      if (sample_ps + period_ps <= clear_edge_ps && sample_ps + 2 * period_ps > clear_edge_ps)
+        break;
+    end
+    rst_n = 1'b1;
+    fed_vectors = 0;
+
+    // next transfer, taken at m+2
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_reset_m = reg_cycle + 1;
+    repeat (3) @(posedge reg_clk);
+    vectors_at_take = fed_vectors;
+    expect_ack_after_release("transfer driven in the register reset");
+    value = reg_rdata;
+    vectors_at_ack = fed_vectors;
+    finish_transfer();
+  endtask
+
+  task automatic stale_address_case();
+    logic [31:0] value;
+    longint vectors_at_take;
+    longint vectors_at_ack;
+    stale_request(32'h5, 1'b0, 32'h0, value, vectors_at_take, vectors_at_ack);
+    if (value !== 32'h5)
+      fail($sformatf("CTRL read 0x%08h after a write cut by both resets, expected 0x00000005", value));
+  endtask
+
+  // The next write stops the counters, so LINEAR_COUNT tells when it was performed.
+  task automatic single_access_case();
+    logic [31:0] value;
+    longint vectors_at_take;
+    longint vectors_at_ack;
+    feeding = 1'b1;
+    fork
+      feed_linear();
+    join_none
+    stale_request(CTRL_RESET, 1'b1, 32'h0, value, vectors_at_take, vectors_at_ack);
+    feeding = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_transfer(1'b0, A_LINEAR_COUNT, '0, 1'b1, value);
+    if (value < vectors_at_take || value > vectors_at_ack)
+      fail($sformatf("LINEAR_COUNT %0d, expected %0d to %0d from one access after the take", value, vectors_at_take,
+                     vectors_at_ack));
+    reg_read_check(A_CTRL, 32'h0, "after a write driven in the register reset");
+    reg_transfer(1'b1, A_CTRL, CTRL_RESET, 1'b1, value);
+  endtask
+
+  task automatic ack_under_core_reset_case();
+    reg_addr = A_ID;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    transfers++;
+    wait_ack(1'b1, reg_cycle, 1'b0, "read of ID before both resets");
+
+    // core reset held over a whole register reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    expect_quiet_ack(16, "register reset over, core still in reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_quiet_ack(8, "both resets over");
+    reg_read_check(A_ID, id_value, "after both resets");
+  endtask
+
+  // The pin is low for exactly four periods, from just after edge j samples it (the #0) to just before edge j+4
+  // does, so only three edges see it low: the shortest synchronized reset, as when the first sample resolves
+  // high on silicon. The core acknowledges the read taken at edge j within that cycle.
+  task automatic ack_before_short_reset_case();
+    logic [31:0] value;
+    reg_transfer(1'b1, A_CTRL, 32'h5, 1'b1, value);
+    reg_addr = A_ID;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    transfers++;
+    @(posedge reg_clk);
+    #0 reg_rst_n = 1'b0;
+
+    // abandoned once the synchronized reset is up
+    repeat (3) @(negedge reg_clk);
+    reg_addr = A_CTRL;
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    reg_release_ahead = 1'b1;
+    @(negedge reg_clk);
+    reg_reset_m = reg_cycle;
+
+    // next read in cycle m+1
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    transfers++;
+    expect_ack_after_release("read raised in the first cycle after a short register reset");
+    if (reg_rdata !== 32'h5)
+      fail($sformatf("CTRL read 0x%08h after a short register reset, expected 0x00000005", reg_rdata));
+    finish_transfer();
+    reg_transfer(1'b1, A_CTRL, CTRL_RESET, 1'b1, value);
+  endtask
+
+  task automatic handshake_cases();
+    idle_expected = 1'b1;
+    seq_mode = 2'd0;
+    @(negedge reg_clk);
+    stale_address_case();
+    single_access_case();
+    ack_under_core_reset_case();
+    ack_before_short_reset_case();
+    idle_expected = 1'b0;
+  endtask
+
   // PREAMBLE
 
   task automatic start_up();
@@ -1056,6 +1247,9 @@ module smem_tb;
 
     if (test_name == "core_reset")
       core_reset_phases();
+
+    if (test_name == "reg_reset")
+      handshake_cases();
 
     if (test_name == "workload" && $test$plusargs("two_round_stream")) begin
       two_round_stream();
