@@ -37,22 +37,32 @@ proc clock_root {iterm} {
   return ""
 }
 
-# A flop whose D comes straight from a port or from a flop on another clock may
-# be a synchronizer's first stage; no chain may end on one.
+# A flop whose D comes from a port or from a flop on another clock, through
+# buffers and inverters at most, may be a synchronizer's first stage; no chain
+# may end on one. Flops have only QN, so the crossing often passes an inverter.
 proc first_stage {flop root} {
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      return [expr {[clock_root [$inst findITerm CLK]] ne $root}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
     }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [expr {[clock_root [$driver findITerm CLK]] ne $root}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }

@@ -50,12 +50,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the reset synchronizers shift as chain flops in this mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_q_reg"]
 reason = "request level of the register handshake, into clk"
