@@ -324,3 +324,11 @@ gds-layers-fault:
 	done
 	grep -q '^FAIL layers/M8:' $(CHECK_DIR)/gds/m8_shape.log
 	grep -q '^FAIL pins/M7:' $(CHECK_DIR)/gds/m7_signal_pin.log
+
+# SIGN-OFF
+# Every stage to the GDS and views, the whole sign-off run in both modes, and
+# the own checks on the final netlist and GDS.
+.PHONY: signoff
+signoff: final
+	$(MAKE) own-checks check-targets
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
