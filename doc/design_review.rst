@@ -43,8 +43,9 @@ implementation runs by their record in ``runs/``.
      - Core-side handshake flops follow the handshake and ignore the core
        reset, the access is held off during reset, ``reg_rdata`` is a
        ``reg_clk`` register loaded as the acknowledge rises.
-     - ``core_reset`` (reset in each phase of a read and a write transfer);
-       Murphi handshake model
+     - ``core_reset`` (reset in each phase of a read and a write transfer),
+       ``reg_reset`` (the handshake cases found by the protocol model, each
+       seen to fail with its fix taken out); Murphi handshake model
    * - 4
      - An irregular vector with no valid lane held ``seq_stall`` high for ever.
      - serious
