@@ -1,0 +1,319 @@
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set tech_dir $::env(TECH_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# CORNERS
+# The SRAM has one typical view, which serves both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db $build_dir/4_place.odb
+read_sdc $::env(SDC)
+
+source $tech_dir/setRC.tcl
+# The platform's clock wire estimate is 51 ohm/um; the trees run on M5 at 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK GATES OFF THE TREE
+# Each SRAM has a clock gate of its own. The gates are kept out of the tree
+# build and hung on the finished tree at an earlier point below.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      lappend sram_gates [list $gate $inst]
+      [$gate findITerm CLK] disconnect
+    }
+  }
+}
+puts "SRAM clock gates taken off the tree: [llength $sram_gates]"
+
+# CLOCK TREES
+# SLVT buffers cut the insertion delay, and with it the derated spread that
+# hold must cover where branches part; they are a few hundred cells.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE QUERIES
+# Clock pins below a net, through the tree's buffers; the buffers' output nets
+# are collected in tree_nets.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend ::tree_nets $output
+        lappend loads {*}[clock_loads $output]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Mean arrival at the registers below a net, late at the slow corner.
+proc mean_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [clock_loads $net] {
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set total [expr {$total + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# BRANCH BALANCING
+# The tree builder treats the 89 clock gates as macro sinks and balances them
+# against the free registers only coarsely: the gated branches land up to 80 ps
+# apart while each branch is within 10 ps. Every branch (a clock gate, or a leaf
+# buffer that drives registers) is delayed at its input to the latest branch.
+set clk_net [[$block findBTerm clk] getNet]
+set ::tree_nets [list $clk_net]
+set branches {}
+foreach iterm [clock_loads $clk_net] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} {
+    lappend branches [list $iterm [[$inst findITerm GCLK] getNet]]
+  }
+}
+foreach net $::tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend branches [list [[$driver getInst] findITerm A] $net]
+      break
+    }
+  }
+}
+
+set target 0.0
+foreach branch $branches {
+  set target [expr {max($target, [mean_arrival [lindex $branch 1]])}]
+}
+puts [format "Clock branches: %d, latest mean arrival %.1f ps" [llength $branches] $target]
+
+# Parasitics of the new nets are estimated once a pass, so the first pass adds
+# one buffer to every late branch and measures its delay, and the next passes
+# add as many as the remaining gap needs.
+set delay_cell BUFx2_ASAP7_75t_L
+set inserted 0
+foreach branch $branches {
+  set step($branch) 0.0
+  set last($branch) [mean_arrival [lindex $branch 1]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach branch $branches {
+    lassign $branch input net
+    set gap [expr {$target - $last($branch)}]
+    if {$gap < 6.0} continue
+    set count [expr {$step($branch) > 1.0 ? int(round($gap / $step($branch))) : 1}]
+    if {$count < 1} continue
+    lassign [$input getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name $input]] \
+        -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr inserted
+    }
+    set added($branch) $count
+  }
+  estimate_parasitics -placement
+  foreach branch [array names added] {
+    set now [mean_arrival [lindex $branch 1]]
+    if {$step($branch) <= 1.0} {
+      set step($branch) [expr {max(1.0, ($now - $last($branch)) / $added($branch))}]
+    }
+    set last($branch) $now
+  }
+  array unset added
+}
+puts "Delay buffers added ahead of clock branches: $inserted"
+
+# SRAM CLOCKS
+# Each SRAM gate is hung on the tree net that brings its SRAM's clock pin
+# about 50 ps ahead of the mean register arrival, which covers the SRAM's 50 ps
+# input hold. The lead is set at the fast corner, where hold binds.
+set sram_lead 50.0
+set register_mean [mean_clock_arrival clk fast]
+set candidates {}
+foreach net $::tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lappend candidates [list $net [expr {[get_property [get_pins [pin_name $driver]] arrival_min_rise] / 0.95}]]
+}
+# The gate delay is first taken with the gate on the root net. A long wire from
+# the tap slows the gate's input, so each choice is measured and the next one
+# corrected by the error.
+foreach entry $sram_gates {
+  [[lindex $entry 0] findITerm CLK] connect $clk_net
+}
+estimate_parasitics -placement
+foreach entry $sram_gates {
+  lassign $entry gate sram
+  set clock_pin [$gate findITerm CLK]
+  set sram_pin [get_pins [pin_name [$sram findITerm clk]]]
+  set wanted($gate) [expr {$register_mean - $sram_lead - [get_property $sram_pin arrival_min_rise] / 0.95 \
+    + [get_property [get_pins [pin_name $clock_pin]] arrival_min_rise] / 0.95}]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    if {![info exists wanted($gate)]} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $wanted($gate)) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_gates {
+    lassign $entry gate sram
+    if {![info exists wanted($gate)]} continue
+    set error [expr {$register_mean - [get_property [get_pins [pin_name [$sram findITerm clk]]] arrival_min_rise] / 0.95 - $sram_lead}]
+    if {abs($error) < 8.0} {
+      unset wanted($gate)
+    } else {
+      set wanted($gate) [expr {$wanted($gate) + $error}]
+    }
+  }
+}
+estimate_parasitics -placement
+
+# REPORTS BEFORE REPAIR
+report_clock_skew
+report_clock_latency
+
+# Sink arrival is taken midway between early and late at each corner. The
+# derates are 5% either way on every clock cell and wire, so the midpoint is the
+# late arrival over 1.05 at the slow corner and the early one over 0.95 at the fast.
+proc report_sram_clocks {sram_gates} {
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  puts "SRAM clock lead on the mean register arrival (slow / fast, ps)"
+  foreach entry $sram_gates {
+    set pin [get_pins [pin_name [[lindex $entry 1] findITerm clk]]]
+    puts [format "  %-40s %6.1f %6.1f" [get_full_name $pin] \
+      [expr {$mean_slow - [get_property $pin arrival_max_rise] / 1.05}] \
+      [expr {$mean_fast - [get_property $pin arrival_min_rise] / 0.95}]]
+  }
+}
+report_sram_clocks $sram_gates
+
+# CLOCK TREE BUILT
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 40 -format end
+
+# REPAIR
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# Hold repair is capped. Where it runs out of buffers (RSZ-0060) the stage goes
+# on, and the misses left are reported below and listed for sign-off.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 25} message]} {
+  puts "Hold repair stopped: $message"
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+
+# Registers on the south edge's port paths against the mean arrival
+proc report_port_skew {} {
+  set inputs [get_ports {pe_valid[*] pe_store[*] pe_addr[*] pe_wdata[*] seq_mode[*] seq_base[*] seq_offset[*] seq_stride[*]}]
+  set outputs [get_ports {pe_rdata[*] pe_rvalid[*] seq_stall seq_rindexed}]
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  foreach register $registers {
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin ne "" && [regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+      set clock_pins([get_full_name $pin]) $pin
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach name [array names clock_pins] {
+    set pin $clock_pins($name)
+    set offset [expr {max(abs([get_property $pin arrival_max_rise] / 1.05 - $mean_slow),
+                          abs([get_property $pin arrival_min_rise] / 0.95 - $mean_fast))}]
+    if {$offset > 30.0} {
+      incr over
+    }
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_pin $name
+    }
+  }
+  puts [format "Port registers: %d, mean arrival %.1f ps slow, %.1f ps fast" \
+    [array size clock_pins] $mean_slow $mean_fast]
+  puts [format "Port register skew: worst %.1f ps at %s, %d beyond 30 ps" $worst $worst_pin $over]
+}
+report_port_skew
+report_sram_clocks $sram_gates
+
+report_clock_skew
+report_clock_latency
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+
+write_db $build_dir/5_cts.odb

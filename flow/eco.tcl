@@ -1,0 +1,88 @@
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set tech_dir $::env(TECH_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# CORNERS
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Nets that the ECO changes get estimates; the rest keep the extracted values.
+source $tech_dir/setRC.tcl
+read_spef -corner slow $build_dir/7_route.spef
+read_spef -corner fast $build_dir/7_route.spef
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
+
+set block [ord::get_db_block]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# The pins and places of every routed net, to find the nets that the ECO touches.
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]"
+  }
+  return [lsort $pins]
+}
+
+# ECO ROUND
+# Nothing is changed when both checks pass, so the stage then copies the routed
+# database unchanged.
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set shape([$net getName]) [net_shape $net]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {![info exists shape([$net getName])] || $shape([$net getName]) ne [net_shape $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "Nets rerouted by the ECO: $touched"
+  global_route -end_incremental
+
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build_dir/8_eco_drc.rpt -verbose 1
+  check_placement
+}
+
+# REPORTS
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+write_db $build_dir/8_eco.odb

@@ -1,0 +1,74 @@
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set tech_dir $::env(TECH_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# CORNERS
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $tech_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
+
+# GLOBAL ROUTE
+# Without -allow_congestion the stage stops on any overflow left after the
+# congestion iterations, so detailed routing never starts from an overflowed route.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/6_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON ROUTED PARASITICS
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_antennas
+}
+
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+
+write_db $build_dir/6_groute.odb
