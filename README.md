@@ -85,8 +85,13 @@ It runs the model tests, sign-off's `lock`, `design`, `bench` and `mutants`
 checks, the flow through placement, the own checks of the placed design, and
 `signoff run --early` on the placed database.
 
-Other targets: `make tech`, `synth`, `floorplan`, `pdn`, `place`, `groute`,
-`model` (Murphi models, outside CI), `rate` (indexed rate by depth).
+Stage targets: `make tech`, `synth`, `floorplan`, `pdn`, `place`,
+`congestion` (global route before the tree, to judge the floorplan), `cts`,
+`groute`, `route`, `eco`, `final` (database, GDS and hand-off views). `make
+signoff` runs every stage, the own checks and the whole sign-off run. Other
+targets: `model` (Murphi models, outside CI), `rate` (indexed rate by depth),
+`own-checks` and `own-checks-fault` (scan flush, four-state run, Vt mix, GDS
+layers, and each one's failing input).
 `NUM_THREADS` (default 8), `RETURN_DEPTH` (3) and `FLOORPLAN` (B) can be set on
 the command line. Stages rerun when the content of their inputs changes.
 
