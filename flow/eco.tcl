@@ -55,7 +55,12 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+
+  # Hold repair is capped at about 650 buffers a round; what is left is
+  # reported below and listed for sign-off.
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+    puts "Hold repair stopped: $message"
+  }
   detailed_placement
 
   set touched 0

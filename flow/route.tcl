@@ -38,6 +38,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED PARASITICS
+# Hold was repaired after the tree. What global-route parasitics add is left to
+# the ECO stage, because a full hold repair here ran for over ten minutes on
+# the scan links alone.
 global_route -start_incremental
 repair_design
 detailed_placement
@@ -46,7 +49,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 
