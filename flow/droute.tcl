@@ -34,7 +34,7 @@ check_placement
 global_connect
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $build_dir/7_route_drc.rpt -output_maze $build_dir/7_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 

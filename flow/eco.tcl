@@ -80,7 +80,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
                     DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $build_dir/8_eco_drc.rpt -verbose 1
   check_placement
 }
