@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow. Times are in ps at SS with the functional
-constraints, TNS summed over endpoints. Hold, detailed routing and DRC are not
-reached yet ("not run"). Records explain the runs that decided something.
+Each row is one run of the flow. Setup is at SS, hold at FF, in ps with the
+functional constraints and the parasitics of the stage reached (placement
+estimates, then global-route estimates); TNS is summed over endpoints. "not
+run" marks what the run did not reach. Records explain the runs that decided
+something.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,24 @@ reached yet ("not run"). Records explain the runs that decided something.
      -
      -
      - rate-by-depth
+   * - cts-first
+     - 0790e75
+     - clock tree
+     - +3.9
+     - 0
+     - -7.1
+     - not run
+     - not run
+     - 20,667
+     - cts-first
+   * - route-first (global route)
+     - 73ab124
+     - global route
+     - +11.5
+     - 0
+     - -77.8 (TNS -48,683)
+     - 0
+     - not run
+     - 20,683
+     - cts-first
+
