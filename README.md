@@ -12,21 +12,22 @@ in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
 ![Placed layout, floorplan B](runs/floorplan-ab/place_B.png)
 
-The block is **not signed off**. It has been taken through placement and an
-early global route; the clock tree, routing, GDS and the whole sign-off run are
-still open.
+The block is **not signed off**. It has been taken through placement, the
+clock tree and global routing; detailed routing, the GDS and the whole sign-off
+run are the open work.
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.1 ps placed, ideal clock (estimate, typical-only SRAM view) | run fp-B |
-| Hold at FF | slack >= 0 | not run | |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +11.5 ps at global route (estimate, typical-only SRAM view) | run route-first |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | -77.8 ps at global route, TNS -48.7 ns, mostly scan links between clock branches | run route-first |
+| Port registers | within 30 ps of the mean clock arrival | 19.3 ps worst after the tree | run cts-first |
 | Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, commit 3527c49 |
 | Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, commit 3527c49 |
 | Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2 | 4.00 cycles at depth 3 (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4) | bench `workload`, run rate-depth1..4 |
-| Size | 45,000 to 55,000 instances | 50,138 cells synthesized, 55,239 placed with taps | runs synth-depth3, fp-B |
-| SLVT share | at most 25% | 1 of 55,239 after placement | run fp-B |
+| Size | 45,000 to 55,000 instances | 50,138 cells synthesized; 55,239 placed with taps; 68,274 after the tree with 9,500 hold buffers | runs synth-depth3, fp-B, cts-first |
+| SLVT share | at most 25% | 3.8% after the tree | run cts-first |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die, 48.0% | run fp-B |
 | Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run fp-B |
 | Layers | M1 to M7, nothing on M8, M9, V7, V8 | derived technology stops at M7; no GDS yet | |
@@ -40,22 +41,30 @@ Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 Closed:
 
 * Specification (`doc/plan.rst`, `doc/interface.rst`), review findings
-  (`doc/design_review.rst`), protocol models (`doc/models.rst`).
+  (`doc/design_review.rst`), protocol models (`doc/models.rst`, `make model`).
 * Full RTL at `RETURN_DEPTH` 3, Python reference model, self-checking
   testbench of nine runs. Sign-off's `design`, `bench`, `coverage` (100% lines
-  and branches) and `mutants` (29 of 30 and 20 of 20) pass.
+  and branches) and `mutants` (29 of 30 and 20 of 20) pass. `gatesim` passes on
+  the synthesized netlist and the netlist after the tree.
 * Derived seven-layer technology, synthesis, floorplan B (chosen over A),
-  power grid, scan replacement and stitching (eight chains), placement meeting
-  setup at SS with ideal clocks, early global route without overflow.
+  power grid, scan replacement and eight chains stitched by placement,
+  placement meeting setup at SS, early global route without overflow.
 * `signoff run --early` on the placed database passes (lock, placement taps,
-  sdc, constrained, exceptions).
+  sdc, constrained, exceptions). `size`, `structure`, `crossings`, `placement`,
+  `macros` and `grid` pass on the database after the tree.
+* Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
+  design against its constraints, macros and supplies; floorplan and scan
+  targets; scan flush through every chain; four-state run; Vt mix; GDS layers.
 
 Open:
 
-* Clock tree, hold repair, detailed routing, ECO, GDS and views.
-* The whole sign-off run in both modes, the scan shift simulation, the
-  four-state simulation and the other own scripts that need a routed block.
-* Static IR drop, DRC and LVS.
+* Hold: about 9,500 hold buffers after the tree and -77.8 ps left at global
+  route, mostly scan links that cross gated clock branches. Chains ordered by
+  clock branch after the tree should remove most of them.
+* The SRAM clock lead comes out at 34 to 115 ps against the planned 50 ps.
+* Detailed routing, the ECO round, GDS and hand-off views have not completed.
+* The whole sign-off run in both modes, static IR drop, DRC and LVS; the
+  pending list follows from that run.
 * RTL freeze and the fixed outline.
 
 Known weaknesses:
@@ -67,13 +76,16 @@ Known weaknesses:
   With V9 left directly over M7 the detailed router fails.
 * SRAM timing rests on the kit's typical-only abstract, so SRAM path figures
   are estimates.
+* The port-register skew is measured by sign-off's `clocks` check only; the
+  tree stage prints its own figure for information.
 
 ## Tools
 
 The project needs these tools on the PATH: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`,
-OpenROAD, Verilator, Python 3 with pytest, GNU make, and rumur for `make model`.
-The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, GNU make,
+and rumur for `make model`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
@@ -81,9 +93,9 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model tests, sign-off's `lock`, `design`, `bench` and `mutants`
-checks, the flow through placement, the own checks of the placed design, and
-`signoff run --early` on the placed database.
+It runs the model tests, sign-off's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks, the flow through placement, the own checks of the placed
+design, and `signoff run --early` on the placed database.
 
 Stage targets: `make tech`, `synth`, `floorplan`, `pdn`, `place`,
 `congestion` (global route before the tree, to judge the floorplan), `cts`,
@@ -102,7 +114,7 @@ the command line. Stages rerun when the content of their inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | Python reference model, case generator, Murphi models |
-| `tests/` | generated cases, rate script, simulation model of the clock gate |
+| `tests/` | generated cases, rate script, own-check benches, clock-gate model |
 | `constraints/` | SDC by mode, and the implementation set |
 | `flow/` | technology derivation, synthesis and stage scripts, pin order, own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
