@@ -99,5 +99,15 @@ something.
      - 0
      - not run
      - 20,683
-     - cts-first
+     - route-first
+   * - route-first (detailed route)
+     - 653b5ae
+     - detailed route
+     - -26.7
+     - -62.8
+     - -80.7 (TNS -50,192)
+     - 0
+     - 0 router violations
+     - 20,683
+     - route-first
 
