@@ -44,8 +44,13 @@ proc net_shape {net} {
 
 # ECO ROUND
 # Nothing is changed when both checks pass, so the stage then copies the routed
-# database unchanged.
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+# database unchanged. An ECO serves the last few misses: with more than 100
+# failing endpoints the cause lies upstream, and the database goes on as routed.
+set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+puts "Failing endpoints before the ECO: $misses"
+if {$misses > 100} {
+  puts "ECO round skipped: $misses failing endpoints are more than an ECO serves"
+} elseif {$setup_slack < 0.0 || $hold_slack < 0.0} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       set shape([$net getName]) [net_shape $net]
