@@ -192,11 +192,19 @@ $(FINAL_FILES) &: $(BUILD_DIR)/9_final.stamp
 $(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef
 	VIEW_CORNER=$* $(OPENROAD_CMD) -log $(LOG_DIR)/9_view_$*.log flow/final.tcl
 
+# The DEF reader needs every cell's LEF to place flipped rows: without a cell's
+# size it puts an FS instance at the row's edge instead of its origin.
+STREAM_LEFS := $(abspath $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
+
+$(BUILD_DIR)/9_final.lyt: $(TECH_DIR)/asap7.lyt
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); extra = "".join("<lef-files>%s</lef-files>" % f for f in sys.argv[3:]); open(sys.argv[2], "w").write(text.replace("</lef-files>", "</lef-files>" + extra, 1))' \
+	  $< $@ $(STREAM_LEFS)
+
 # The fakeram has no layout in the kit and stays an empty cell, as in the stock flow.
-$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(TECH_DIR)/asap7.lyt $(CELL_GDS)
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CELL_GDS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(TECH_DIR)/asap7.lyt -rd layer_map= \
+	  -rd tech_file=$(BUILD_DIR)/9_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/9_gds.log 2>&1
 
 # CHECKS
