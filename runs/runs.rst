@@ -110,4 +110,14 @@ something.
      - 0 router violations
      - 20,683
      - route-first
+   * - signoff-first
+     - e95f6e1
+     - whole sign-off run (drc and lvs again after 1e22c78)
+     - -4.0
+     - -11.8
+     - -79.7 (TNS -39,420)
+     - 0
+     - 0 (drc and lvs passed on the GDS streamed again)
+     - 9,268 (62,231 cells)
+     - signoff-first
 
