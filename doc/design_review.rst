@@ -80,7 +80,9 @@ implementation runs by their record in ``runs/``.
      - serious
      - No M6 straps over the SRAM row, floorplans A and B compared at global
        route, the floorplan script reports demand against supply per cut.
-     - Floorplan comparison record in ``runs/``
+     - Floorplan comparison record in ``runs/`` (no overflow in either);
+       global and detailed route of floorplan B without overflow or router
+       violation (record route-first)
    * - 9
      - Return stage 1 placed between banks *k* and *k+4* crowded the channels.
      - moderate
@@ -93,4 +95,5 @@ implementation runs by their record in ``runs/``.
        own Liberty power.
      - moderate
      - Grid sized for about 13 mA per SRAM and at most 15 mV at any node.
-     - Sign-off ``ir`` check per rail, not yet run (needs the routed block)
+     - Sign-off ``ir`` check per rail: 10.1 mV, 1.44% on the worst rail in
+       the first whole run (record signoff-first)
