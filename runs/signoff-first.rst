@@ -56,8 +56,10 @@ Diagnosis and what followed:
   which were hung on the tree after it was built and never buffered.
 * Port buffers: the flow inserts no buffer at the register-port and reset
   pins.
-* record: ``runs/signoff.csv`` did not exist. It was then written by a run with
-  ``--record`` over the layout and timing checks.
+* record: ``runs/signoff.csv`` did not exist. It was then written by
+  ``signoff run --only size,placement,routing,slack,clocks,power,ir --record``
+  on the same database, with the same slack, power and area figures as the
+  whole run (9 figures recorded).
 
 .. list-table::
    :header-rows: 1
