@@ -323,7 +323,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach branch $branches {
     lassign $branch input net
     set gap [expr {$target - $last($branch)}]
-    if {$gap < 6.0} continue
+    # A delay buffer adds about 25 ps at the slow corner, so a branch less
+    # than half of that early keeps its arrival (with 6 ps here, one branch
+    # of port registers was pushed 31 ps late).
+    if {$gap < 12.0} continue
     set count [expr {$step($branch) > 1.0 ? int(round($gap / $step($branch))) : 1}]
     if {$count < 1} continue
     lassign [$input getAvgXY] found x y
@@ -408,6 +411,157 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 estimate_parasitics -placement
 
+# LATE BRANCHES
+# Hanging the SRAM gates loads the tree nets, and the delay added above can
+# then overshoot: two leaves of one port register each came 25 to 28 ps after
+# the mean register arrival, each behind one delay buffer. Measured again
+# here, a branch more than half a delay buffer after the mean loses the delay
+# buffer in front of it.
+set register_mean_late [expr {[mean_clock_arrival clk slow] * 1.05}]
+set trimmed 0
+foreach branch $branches {
+  lassign $branch input net
+  if {[mean_arrival $net] - $register_mean_late < 12.0} continue
+  set delay_net [$input getNet]
+  set driver [$delay_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]
+      || [$delay_net getITermCount] != 2} continue
+  set delay_buffer [$driver getInst]
+  set upstream [[$delay_buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $delay_net
+  incr trimmed
+}
+estimate_parasitics -placement
+puts "Delay buffers taken off late branches: $trimmed"
+
+# PORT REGISTERS ON THE TREE
+# Sign-off holds every register on a port path within 5% of the period (45 ps)
+# of the mean register arrival at each corner. Seeded under their pins, port
+# registers share leaves with whatever lies near the south edge, and in run
+# signoff-sixth one output register alone on a split leaf, behind a delay
+# buffer, came 33 ps late here and 55 ps late once routed. A port register
+# more than 15 ps from the mean at either corner moves to the leaf net within
+# 20 um whose registers lie nearest the mean, behind the same clock gate (or
+# none). A leaf buffer left without a load goes, with the buffers that only
+# fed it.
+proc port_register_clock_pins {} {
+  set inputs [get_ports {pe_valid[*] pe_store[*] pe_addr[*] pe_wdata[*] seq_mode[*] seq_base[*] seq_offset[*] seq_stride[*]}]
+  set outputs [get_ports {pe_rdata[*] pe_rvalid[*] seq_stall seq_rindexed}]
+  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  set pins [dict create]
+  foreach register $registers {
+    if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin ne ""} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+# The clock gate above a net, or the clock port
+proc gate_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Offsets of a pin's arrival from the mean, slow late and fast early, with the
+# 5% derates taken out.
+proc arrival_offsets {pin mean_slow mean_fast} {
+  return [list [expr {[get_property $pin arrival_max_rise] / 1.05 - $mean_slow}] \
+               [expr {[get_property $pin arrival_min_rise] / 0.95 - $mean_fast}]]
+}
+
+proc move_port_registers {limit reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  # Leaf nets: driven by a buffer, with registers, and their mean offsets
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [arrival_offsets [get_pins [pin_name $iterm]] $mean_slow $mean_fast] slow_offset fast_offset
+      set slow [expr {$slow + $slow_offset}]
+      set fast [expr {$fast + $fast_offset}]
+      incr count
+    }
+    if {$count == 0} continue
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net [gate_root $net] [expr {$slow / $count}] [expr {$fast / $count}] $x $y]
+  }
+  set moved 0
+  set removed 0
+  set left 0
+  set gone [dict create]
+  foreach pin [port_register_clock_pins] {
+    lassign [arrival_offsets $pin $mean_slow $mean_fast] slow_offset fast_offset
+    if {max(abs($slow_offset), abs($fast_offset)) <= $limit} continue
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    set net [$iterm getNet]
+    set root [gate_root $net]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost [expr {max(abs($slow_offset), abs($fast_offset))}]
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root leaf_slow leaf_fast leaf_x leaf_y
+      if {$leaf_net eq $net || $leaf_root ne $root || [dict exists $gone $leaf_net]} continue
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$distance > $reach} continue
+      set cost [expr {max(abs($leaf_slow), abs($leaf_fast)) + 0.25 * $distance}]
+      if {$cost < $best_cost} {
+        set best $leaf_net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      incr left
+      puts [format "  %-48s %6.1f %6.1f ps, no nearer leaf" [get_full_name $pin] $slow_offset $fast_offset]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "  %-48s %6.1f %6.1f ps, to %s" [get_full_name $pin] $slow_offset $fast_offset [$best getName]]
+    # Buffers left driving nothing go, up the tree.
+    while {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      dict set gone $net 1
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input_net
+    }
+  }
+  puts "Port registers moved to another leaf: $moved, buffers removed: $removed, left beyond $limit ps: $left"
+}
+move_port_registers 15.0 20.0
+estimate_parasitics -placement
+
 # REPORTS BEFORE REPAIR
 report_clock_skew
 report_clock_latency
@@ -457,17 +611,10 @@ estimate_parasitics -placement
 
 # Registers on the south edge's port paths against the mean arrival
 proc report_port_skew {} {
-  set inputs [get_ports {pe_valid[*] pe_store[*] pe_addr[*] pe_wdata[*] seq_mode[*] seq_base[*] seq_offset[*] seq_stride[*]}]
-  set outputs [get_ports {pe_rdata[*] pe_rvalid[*] seq_stall seq_rindexed}]
   set mean_slow [mean_clock_arrival clk slow]
   set mean_fast [mean_clock_arrival clk fast]
-  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
-  foreach register $registers {
-    set pin [get_pins -quiet [get_full_name $register]/CLK]
-    if {$pin ne "" && [regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
-      set clock_pins([get_full_name $pin]) $pin
-    }
+  foreach pin [port_register_clock_pins] {
+    set clock_pins([get_full_name $pin]) $pin
   }
   set worst 0.0
   set worst_pin ""
