@@ -34,7 +34,10 @@ close $changes
 # place, that end counts as a connection to the pin in the tile beyond the edge;
 # when none of the pin's access points lies in that tile, the router stops with
 # DRT-1231 on a cell that did not change. Such ends get the default extension
-# back. It lies inside the adjoining piece, so no metal changes.
+# back where it lies inside the adjoining pieces or the net's pin shapes, so no
+# metal changes. In run signoff-sixth 4 of 8 such ends met a 3 dbu stub, and
+# the extension reached 6 dbu past it into the pin's M2 shape. An end that a
+# piece meets but whose extension would add metal has its net routed again.
 proc extension {items index half} {
   set value [lindex $items $index 3]
   expr {$index < 0 || $value eq "" ? $half : $value}
@@ -125,7 +128,12 @@ proc extend_split_ends {net} {
   }
 
   # covered bare ends
+  # An end is extended where a collinear piece of the net meets it and the
+  # extension lies inside that piece, other collinear pieces, or the net's
+  # pin shapes on the layer. Where a piece meets the end but the extension
+  # would add metal, the end is counted in ::uncovered_ends and left alone.
   set extended 0
+  set ::uncovered_ends 0
   foreach segment $segments {
     lassign $segment layer half x1 y1 first x2 y2 last
     if {$half < 0} continue
@@ -135,6 +143,8 @@ proc extend_split_ends {net} {
       if {$index < 0 || [lindex $items $index 3] ne "0" || [dict get $uses $index] != 1} continue
       set position [lindex $point $axis]
       set reach [expr {[lindex $far $axis] > $position ? $position - $half : $position + $half}]
+      set meets 0
+      set spans {}
       foreach piece $segments {
         lassign $piece piece_layer piece_half piece_x1 piece_y1 piece_first piece_x2 piece_y2 piece_last
         if {$piece eq $segment || $piece_layer ne $layer || $piece_half != $half
@@ -145,11 +155,32 @@ proc extend_split_ends {net} {
           set low [expr {[lindex [list $piece_x2 $piece_y2] $axis] - [extension $items $piece_last $half]}]
           set high [expr {[lindex [list $piece_x1 $piece_y1] $axis] + [extension $items $piece_first $half]}]
         }
-        if {$low <= min($position, $reach) && $high >= max($position, $reach)} {
-          lset items $index [lrange [lindex $items $index] 0 2]
-          incr extended
-          break
+        if {$low <= $position && $high >= $position} {
+          set meets 1
         }
+        lappend spans [list $low $high]
+      }
+      if {!$meets} continue
+      foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry shape_layer box
+          if {$shape_layer ne $layer} continue
+          set across [lindex [list [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]] $axis]
+          if {[lindex $across 0] <= $track - $half && [lindex $across 1] >= $track + $half} {
+            lappend spans [lindex [list [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]] $axis]
+          }
+        }
+      }
+      set covered_to [expr {min($position, $reach)}]
+      foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $covered_to} break
+        set covered_to [expr {max($covered_to, [lindex $span 1])}]
+      }
+      if {$covered_to >= max($position, $reach)} {
+        lset items $index [lrange [lindex $items $index] 0 2]
+        incr extended
+      } else {
+        incr ::uncovered_ends
       }
     }
   }
@@ -181,6 +212,7 @@ if {$::env(ECO_ROUTE) ne "full"} {
   set extended 0
   set extended_nets 0
   set unread 0
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set count [extend_split_ends $net]
@@ -190,36 +222,50 @@ if {$::env(ECO_ROUTE) ne "full"} {
       incr extended $count
       incr extended_nets
     }
+    # A split end that cannot be extended without new metal is routed again
+    # with its net, unless the net is a clock net, whose wires stay.
+    if {$count >= 0 && $::uncovered_ends > 0} {
+      puts "Split wire end not covered: [$net getName] ($::uncovered_ends)"
+      if {[$net getSigType] ne "CLOCK"} {
+        lappend rerouted $net
+      }
+    }
   }
-  puts "Split wire ends extended: $extended on $extended_nets nets; wires not read: $unread"
+  foreach net $rerouted {
+    odb::dbWire_destroy [$net getWire]
+    incr changed_nets
+  }
+  puts "Split wire ends extended: $extended on $extended_nets nets; nets routed again for uncovered ends: [llength $rerouted]; wires not read: $unread"
 }
 
 # DETAILED ROUTE
 # In place, only the nets that lost their wires are routed. Should a pin still
 # be left with no access point (DRT-1231), make runs this script again with
-# ECO_ROUTE=retry, and the nets of every cell named in those errors lose their
-# wires as well. Should that stop too, ECO_ROUTE=full routes every signal net
+# ECO_ROUTE=retry, and the nets of the pins named in those errors lose their
+# wires as well (a clock net keeps its wires). Should that stop too, ECO_ROUTE=full routes every signal net
 # afresh from the global routes.
 if {$::env(ECO_ROUTE) eq "retry"} {
   set failed [open $::env(ECO_FAILED_LOG)]
-  set cells {}
+  set pins {}
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $failed]] {
-    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    lappend pins $pin
   }
   close $failed
-  if {![llength $cells]} {
+  if {![llength $pins]} {
     error "ECO retry: no DRT-1231 error in $::env(ECO_FAILED_LOG)"
   }
-  foreach name [lsort -unique $cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed_nets
-      }
+  set removed 0
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed_nets
+      incr removed
     }
   }
-  puts "ECO retry: wires removed from the nets of [llength [lsort -unique $cells]] cells named in DRT-1231"
+  puts "ECO retry: wires removed from $removed nets of [llength [lsort -unique $pins]] pins named in DRT-1231"
 }
 if {$::env(ECO_ROUTE) eq "full"} {
   foreach net [$block getNets] {
