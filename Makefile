@@ -170,15 +170,23 @@ eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(TECH_FILES) $(ECO_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
 
-# The repaired nets are routed in place first, then once more with the nets of
-# cells that the router found no access to, and only then is the whole design
-# routed again from its global routes.
+# Two rounds. In each, the repaired nets are routed in place first, then once
+# more with the nets of pins that the router found no access to, and only then
+# is the whole design routed again from its global routes. The second round
+# repairs on the first round's extraction.
 $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef &: $(BUILD_DIR)/8_eco.stamp
 	$(OPENROAD) flow/eco.tcl
 	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route.log flow/eco_route.tcl || \
 	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco_route.log \
 	    $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route_retry.log flow/eco_route.tcl || \
 	  ECO_ROUTE=full $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route_full.log flow/eco_route.tcl
+	mv $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco_1.odb
+	mv $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/8_eco_1.spef
+	ECO_ROUND=2 $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2.log flow/eco.tcl
+	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route.log flow/eco_route.tcl || \
+	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco_2_route.log \
+	    $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route_retry.log flow/eco_route.tcl || \
+	  ECO_ROUTE=full $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route_full.log flow/eco_route.tcl
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 # The timing views are written one corner a session, so that neither takes the

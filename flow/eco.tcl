@@ -16,15 +16,23 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 }
 
-read_db $build_dir/7_route.odb
+# ROUNDS
+# The first round starts from the detailed route. The second starts from the
+# first round's routed database and its extraction, so that what its repairs
+# see is what sign-off times; it changes nothing where slack, slew and
+# capacitance all pass.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "7_route" : "8_eco_1"}]
+puts "ECO round $round from $input"
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Nets that the ECO changes get estimates; the rest keep the extracted values.
 source $tech_dir/setRC.tcl
-read_spef -corner slow $build_dir/7_route.spef
-read_spef -corner fast $build_dir/7_route.spef
+read_spef -corner slow $build_dir/$input.spef
+read_spef -corner fast $build_dir/$input.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
 
@@ -77,6 +85,16 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     puts "Hold repair stopped: $message"
   }
   repair_design -slew_margin 10 -cap_margin 10
+
+  # That slew repair can buffer a side load off a hold path and make it fast:
+  # in run signoff-sixth one scan link went from +36.8 to -6.4 ps at FF when
+  # its launching flop's 25 fF output net was split after hold repair. Hold is
+  # repaired once more, and the slack the ECO leaves is reported.
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
+    puts "Hold repair stopped: $message"
+  }
+  puts [format "After repair, on estimates for changed nets: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # Routed cells whose master is unchanged stay where they are, and only new
   # and resized cells are legalized into free sites.
