@@ -29,8 +29,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG*
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops on any overflow left after the
 # congestion iterations, so detailed routing never starts from an overflowed route.
+# Layers are assigned by resistance. Without it, leaf arrivals moved from the
+# tree stage's estimate by +2 to +90 ps (spread 87.8 ps): over the SRAM row and
+# the south band clock nets took long runs on the thin lower layers. With it,
+# on the same tree database, they moved by -9.7 to +13.0 ps (spread 22.7 ps),
+# setup before repair went from -27.4 to -2.9 ps and hold from -55.0 to
+# -8.8 ps, with 2% less wire and no overflow.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware \
   -congestion_report_file $build_dir/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing
