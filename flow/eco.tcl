@@ -47,6 +47,42 @@ set block [ord::get_db_block]
 set changed_nets {}
 set changed_cells 0
 
+# EXTRACTED SLEW
+# The repairs below time the nets that they look at from global routes. There
+# a scan flop's output running 42 um to its far load read within the limit,
+# while the extraction gave 379 ps at SS against 320 ps (run signoff-seventh,
+# where sign-off failed on it). The drivers of nets that miss the slew limit on
+# the extraction are noted here and taken one drive strength up below.
+proc extracted_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc stronger_master {name} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name match stem drive suffix]} {
+    return ""
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 4} {incr next} {
+    if {[[ord::get_db] findMaster $stem$next$suffix] ne "NULL"} {
+      return $stem$next$suffix
+    }
+  }
+  return ""
+}
+set slew_drivers [extracted_slew_drivers]
+puts "Drivers of nets over the slew limit on the extraction: [llength $slew_drivers]"
+
 # ECO ROUND
 # Repairs start from the extracted parasitics; the nets that they change are
 # estimated from their global routes. Nothing is changed when slack, slew and
@@ -75,6 +111,16 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   remove_fillers
 
   global_route -start_incremental
+  foreach name $slew_drivers {
+    set master [get_property [get_cells $name] ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts "  $name ($master): no stronger cell, left to repair_design"
+      continue
+    }
+    replace_cell [get_cells $name] $stronger
+    puts "  $name: $master -> $stronger"
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5
 
