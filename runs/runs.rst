@@ -388,3 +388,29 @@ something.
      - 7,176
      - 391, 144
      - 62.1, not recorded
+   * - signoff-seventh
+     - f84f837
+     - whole sign-off run
+     - +3.7
+     - 0
+     - +8.8
+     - 0
+     - 0 (drc and lvs pass)
+     - 9,411 (63,286 cells)
+     - signoff-seventh
+     - 7,185
+     - 388, 117
+     - 62.0, not recorded
+   * - R (resistance-aware global route)
+     - e4d11e5 tree database, 97a43cb
+     - global route, before repair
+     - -2.9
+     - not recorded
+     - -8.8
+     - 0
+     - not run
+     - not recorded
+     - tree-trials
+     - 5,881 (tree stage)
+     - 400.8 (SS, mean register arrival, tree stage), not recorded
+     - not recorded

@@ -177,3 +177,46 @@ routing order nor a reservation for clock nets. Two of them were not tried:
 for shorter paths to their sinks, and ``global_route -resistance_aware``. A
 non-default rule at double width was not tried either, because the sign-off
 deck's width rules for ASAP7 were not checked for it.
+
+Resistance-aware global route
+-----------------------------
+
+Trial R took the tree database of run signoff-seventh (commit e4d11e5, the
+placement of run signoff-sixth) and ran the global route of ``flow/route.tcl``
+with ``-resistance_aware`` added, then the same drift report, at 6 threads in
+a scratch folder. The base row is the first report of run signoff-seventh's
+own global-route stage, on the same database. A second trial with
+``set_routing_alpha -clock_nets 0.9`` was stopped before its global route
+ended, to free the machine for the run that takes R in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Leaf drift at global route (ps)
+     - Spread (ps)
+     - Setup, hold before repair at global route (ps)
+     - Wire length, overflow
+     - Global routing time
+   * - run signoff-seventh
+     - none
+     - +2.1 to +89.9, mean +16.7
+     - 87.8
+     - -27.4, -55.0
+     - 967,936 um, 0
+     - 7 min (8 threads)
+   * - R
+     - ``global_route -resistance_aware``
+     - -9.7 to +13.0, mean -0.2
+     - 22.7
+     - -2.9, -8.8
+     - 946,474 um, 0
+     - 12 min (6 threads, machine shared)
+
+With layers assigned by resistance, the clock nets' global routes come close
+to the tree stage's estimate (clock wires as M5), and the data paths gain as
+well. Commit 97a43cb takes the option into the global-route stage; run
+signoff-eighth is its first run through every stage. The drift shown is on
+global-route estimates; what the detailed route keeps of it is in that
+run's record.

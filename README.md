@@ -10,16 +10,16 @@ through a mirrored second omega network. A four-phase register port on its own
 clock gives configuration and conflict counters. The block is implemented flat
 in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
-![Routed layout](runs/signoff-sixth/final.png)
+![Routed layout](runs/signoff-seventh/final.png)
 
 The block is **not signed off**. The latest whole sign-off run (record
-`runs/signoff-sixth.rst`, stage inputs of commit edf496b) ended in SIGNOFF
-FAIL: 26 checks pass, among them setup at every corner, electrical, port
-buffers, drc, lvs, ir, and clock slew at TT (27.8 ps against 60 ps, which
-missed in run signoff-fifth). Hold at FF misses by 6.6 ps on two scan links,
-and port-register skew misses by 9.2 ps at SS on two of 2,211 port
-registers. Both stand in `signoff/pending` with their figures and causes.
-Release 1.0 (run signoff-fifth) remains the hand-off.
+`runs/signoff-seventh.rst`, stage inputs of commit f84f837) ended in SIGNOFF
+FAIL: 27 checks pass, among them slack in both modes at every corner (hold at
+FF +8.8 ps, which missed in run signoff-sixth), port-register skew (39.0 ps
+against 45.5 ps, which missed too), clock slew, port buffers, drc, lvs and
+ir. Data slew at SS misses on one pin, 351 ps against 320 ps, and stands in
+`signoff/pending` with its figure and cause. Release 1.0 (run
+signoff-fifth) remains the hand-off.
 
 ## Targets and results
 
@@ -28,24 +28,24 @@ typical-only abstract and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +19.4 ps at SS, +120.3 ps at TT, +177.4 ps at FF | run signoff-sixth |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +16.8 ps SS, +1.4 ps TT, -6.6 ps FF on 2 scan links (missed) | run signoff-sixth |
-| Scan shift at 100 MHz | setup and hold met | setup +427.5 ps at SS; hold as above | run signoff-sixth |
-| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 54.7 ps at SS on `seq_rindexed_reg`, 2 of 2,211 over 45.5 ps (missed); every single-port register within 9.6 um of its pin | run signoff-sixth |
-| Clock slew at TT | 60 ps | 27.8 ps | run signoff-sixth |
-| Data slew | 320 ps | met at every corner | run signoff-sixth |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +3.7 ps at SS, +109.3 ps at TT, +164.8 ps at FF | run signoff-seventh |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +21.4 ps SS, +13.9 ps TT, +8.8 ps FF | run signoff-seventh |
+| Scan shift at 100 MHz | setup and hold met | setup +423.7 ps at SS; hold as above | run signoff-seventh |
+| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 39.0 ps at SS, 36.6 ps at TT, 35.0 ps at FF on `pe_rvalid[4]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-seventh |
+| Clock slew at TT | 60 ps | 42.3 ps | run signoff-seventh |
+| Data slew | 320 ps | 351 ps at SS on 1 pin (missed), met at TT and FF | run signoff-seventh |
 | Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-fifth |
 | Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-fifth |
 | Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload`, run rate-depth1..4, `make check-array` |
-| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 63,300 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-sixth |
-| SLVT share | at most 25% | 3.97% | own check, run signoff-sixth |
+| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 63,286 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-seventh |
+| SLVT share | at most 25% | 4.06% | own check, run signoff-seventh |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
-| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-sixth, CI |
-| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-sixth |
-| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.28% (9.0 mV) | run signoff-sixth |
-| DRC, LVS | no error class beyond a stock block's | both pass | run signoff-sixth |
-| Power (workload, TT) | | 110.4 mW, of which SRAMs 63.6 mW | run signoff-sixth |
-| Clock tree (clk) | | 391 ps insertion, 144 ps skew at SS | run signoff-sixth |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-seventh, CI |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-seventh |
+| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.30% (9.1 mV) | run signoff-seventh |
+| DRC, LVS | no error class beyond a stock block's | both pass | run signoff-seventh |
+| Power (workload, TT) | | 110.6 mW, of which SRAMs 63.6 mW | run signoff-seventh |
+| Clock tree (clk) | | 388 ps insertion, 117 ps skew at SS | run signoff-seventh |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 
@@ -63,7 +63,7 @@ check failing on planted faults. Integration is described in
 `doc/integration.rst`. The hand-off and the integration notes come from run
 signoff-fifth: its stages ran at commit d722d46, its sign-off and hand-off at
 commit 3e1c5c1, which changes no stage input. The figures above are those of
-run signoff-sixth, which made no hand-off.
+run signoff-seventh, which made no hand-off.
 
 ## Status
 
@@ -90,44 +90,68 @@ Closed:
   eight chains stitched by placement and reordered by leaf clock net after
   the tree, port buffers, clock trees whose long leaves are cut into groups of
   at most 25 um and whose long clock wires are buffered before branch
-  balancing, global and detailed routing, an ECO stage on the routed
-  database, GDS and hand-off views.
+  balancing, branch delays trimmed and port registers pulled to the mean
+  arrival, global routing with layers assigned by resistance, detailed
+  routing, an ECO stage of two rounds on the routed database, routed in
+  place, GDS and hand-off views.
 * Data slew and port buffers, which missed in run signoff-second, pass since
   run signoff-fourth. Hold passed at every corner in runs signoff-fourth and
-  signoff-fifth, and misses at FF in run signoff-sixth (open).
+  signoff-fifth, missed at FF in run signoff-sixth, and passes again in run
+  signoff-seventh (+8.8 ps).
 * Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
   design against its constraints, macros and supplies; floorplan and scan
   targets; scan flush through every chain; four-state run; Vt mix; GDS layers;
   and the hand-off folder (`runs/signoff-fifth.rst`).
 
-Open (rows in `signoff/pending`, figures of run signoff-sixth):
+Open (rows in `signoff/pending`, figures of run signoff-seventh):
 
-* Hold at FF, -6.6 ps on two scan links in both modes. The ECO repaired hold
-  with a 10 ps margin, routing in place then stopped (see below), and the
-  full route that followed moved these links by up to 16 ps. A second ECO
-  round on the new extraction, routed in place, is the fix; it was not run.
-* Port-register skew, 54.7 ps at SS and 48.2 ps at TT on `seq_rindexed_reg`
-  against 45.5 ps. With the port registers seeded under their pins the tree
-  clocks this output register late, and the tree stage sets no skew target
-  for port registers.
+* Data slew at SS, 351 ps against 320 ps on one pin in both modes: the 42 um
+  output net of a scan flop seeded under its pin. The ECO's slew repair times
+  changed nets from global routes, where this net reads within the limit.
+  Commit cb78df9 takes the drivers of nets that miss the limit on the
+  extraction one drive strength up before the ECO's repairs; it has not yet
+  been through a whole sign-off run.
+
+Closed in run signoff-seventh (record `runs/signoff-seventh.rst`):
+
+* Hold at FF, -6.6 ps in run signoff-sixth, now +8.8 ps. The ECO routes in
+  place (commit e7fe150 covers the stub case of DRT-1231) and runs a second
+  round that repairs on the first round's extraction (commits 5d06fd4 and
+  f84f837). Routed in place, the first round of run signoff-sixth's ECO had
+  still left -6.4 ps, where the ECO's estimate of one changed net had put the
+  link at +10 ps; the full route had not caused the miss.
+* Port-register skew, 54.7 ps in run signoff-sixth, now 39.0 ps at SS against
+  45.5 ps. The tree stage adds delay only to branches at least 12 ps early,
+  takes it off branches over 12 ps late once the SRAM gates hang on the tree,
+  and moves a port register still over 15 ps from the mean to a nearer leaf
+  behind the same gate (commit e4d11e5): 18.0 ps on the stage's estimate,
+  against 32.8 ps.
 
 Closed in run signoff-sixth: clock slew at TT, 66.8 ps in run signoff-fifth,
-now 27.8 ps. Commits c5604b2 and 4028f86 cut every leaf wider than 30 um at
-the widest gap between its registers into groups of at most 25 um, each under
-a copy of its leaf buffer (record tree-trials).
+27.8 ps then and 42.3 ps in run signoff-seventh. Commits c5604b2 and 4028f86
+cut every leaf wider than 30 um at the widest gap between its registers into
+groups of at most 25 um, each under a copy of its leaf buffer (record
+tree-trials).
 
-Other flow changes since run signoff-fifth, taken through run signoff-sixth
-(record `runs/signoff-sixth.rst`):
+Flow changes not yet through a whole sign-off run:
+
+* Global routing assigns layers by resistance (commit 97a43cb). On run
+  signoff-seventh's tree database, leaf arrivals then moved from the tree
+  stage's estimate by -9.7 to +13.0 ps at global route (spread 22.7 ps,
+  against 87.8 ps), setup before repair went from -27.4 to -2.9 ps and hold
+  from -55.0 to -8.8 ps (record tree-trials, trial R).
+* The ECO's extracted-slew sizing (commit cb78df9, above).
+
+Earlier flow changes, taken through run signoff-sixth (record
+`runs/signoff-sixth.rst`):
 
 * Port registers start fixed in the bottom rows under their pins and are freed
   after global placement (commit 03cbd6d). After the detailed route every
   register of a single port lies within 9.6 um of its pin, against 144 inputs
-  and 172 outputs beyond 30 um before. In the same run port-register skew
-  rose from 12.5 to 54.7 ps (above). Left to the placer are the registers
+  and 172 outputs beyond 30 um before. Left to the placer are the registers
   fed by several `seq_mode` bits and the two behind `seq_stall` (up to
-  193 um away).
-* The ECO mends the split wire ends that made routing in place stop with
-  DRT-1231 (commit edf496b, cause in record signoff-sixth).
+  193 um away). The seeding leaves some port registers driving logic far
+  away: the slew miss above is one of them.
 
 Known weaknesses:
 
@@ -151,21 +175,24 @@ Known weaknesses:
   are estimates.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
 * Clock arrivals estimated at the tree stage (clock wires as M5) move at
-  global route, by 56 ps across leaf nets in run signoff-fifth and by 106 ps in
-  run signoff-sixth, whose leaf split moves long wires up into the clock nets.
-  Over the SRAM row only M6 runs east to west, shared with the power straps and
-  every crossing signal, and the router takes some clock nets round the macros
-  or through the crowded south band (record tree-trials). Holding the clock
-  nets to M6 and M7 did not help (trial E). Routing order, a reservation for
-  clock nets, `set_routing_alpha -clock_nets`, `global_route
-  -resistance_aware` and a non-default rule were not tried. Hold repair at
-  global route and in the ECO absorbs the drift with more buffers.
-* The ECO stage still falls back to routing the whole design again. With the
-  split ends mended, routing in place finished on the ECO of run
-  signoff-fifth, but in run signoff-sixth it stopped in iteration 2 on two
-  SI pins whose cut ends adjoin a 3 dbu stub, which the mending does not
-  cover (record signoff-sixth). Routing in place is also not much faster
-  than routing afresh, because its first three iterations visit every tile.
+  global route, by 56 ps across leaf nets in run signoff-fifth, 106 ps in run
+  signoff-sixth and 87.8 ps in run signoff-seventh. Over the SRAM row only M6
+  runs east to west, shared with the power straps and every crossing signal
+  (record tree-trials). Global routing with layers assigned by resistance cut
+  the spread to 22.7 ps in trial R; what the detailed route keeps of that is
+  not yet measured. `set_routing_alpha -clock_nets` was started and stopped
+  unfinished; a non-default rule was not tried. Hold repair at global route
+  and in the ECO absorbs the drift with more buffers.
+* The ECO routes in place, but the router's first iterations still visit
+  every tile, so each of its two rounds takes about half an hour however few
+  nets changed. Should routing in place stop with DRT-1231 on a case that the
+  split-end mending does not cover, the stage retries with the named pins'
+  nets unrouted and then routes the whole design afresh.
+* The ECO estimates the nets it changes from global routes, which can be off
+  by 16 ps of hold on one link and by 90 ps of slew on a 42 um net (record
+  signoff-seventh). Its second round and the extracted-slew sizing repair on
+  extracted values; the hold buffers of the second round are not followed by
+  a slew repair (that stopped with RSZ-0074).
 
 ## Tools
 
