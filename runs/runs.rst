@@ -414,3 +414,16 @@ something.
      - 5,881 (tree stage)
      - 400.8 (SS, mean register arrival, tree stage), not recorded
      - not recorded
+   * - signoff-eighth
+     - cb78df9
+     - whole sign-off run
+     - +1.7
+     - 0
+     - +8.7
+     - 0
+     - 0 (drc passes; lvs and routing fail on 1 open net)
+     - 9,339 (62,595 cells)
+     - signoff-eighth
+     - 6,915
+     - 382, 120
+     - 63.5, not recorded

@@ -10,16 +10,16 @@ through a mirrored second omega network. A four-phase register port on its own
 clock gives configuration and conflict counters. The block is implemented flat
 in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
-![Routed layout](runs/signoff-seventh/final.png)
+![Routed layout](runs/signoff-eighth/final.png)
 
 The block is **not signed off**. The latest whole sign-off run (record
-`runs/signoff-seventh.rst`, stage inputs of commit f84f837) ended in SIGNOFF
-FAIL: 27 checks pass, among them slack in both modes at every corner (hold at
-FF +8.8 ps, which missed in run signoff-sixth), port-register skew (39.0 ps
-against 45.5 ps, which missed too), clock slew, port buffers, drc, lvs and
-ir. Data slew at SS misses on one pin, 351 ps against 320 ps, and stands in
-`signoff/pending` with its figure and cause. Release 1.0 (run
-signoff-fifth) remains the hand-off.
+`runs/signoff-eighth.rst`, stage inputs of commit cb78df9) ended in SIGNOFF
+FAIL: 25 checks pass, among them slack in both modes at every corner,
+electrical (data slew, which missed in run signoff-seventh), port-register
+skew (20.3 ps against 45.5 ps), clock slew, drc and ir. Routing, lvs and
+parasitics fail on one net: a scan link that the ECO routed again in place
+and left open at its SI pin. Those rows stand in `signoff/pending` with the
+cause. Release 1.0 (run signoff-fifth) remains the hand-off.
 
 ## Targets and results
 
@@ -28,24 +28,24 @@ typical-only abstract and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +3.7 ps at SS, +109.3 ps at TT, +164.8 ps at FF | run signoff-seventh |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +21.4 ps SS, +13.9 ps TT, +8.8 ps FF | run signoff-seventh |
-| Scan shift at 100 MHz | setup and hold met | setup +423.7 ps at SS; hold as above | run signoff-seventh |
-| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 39.0 ps at SS, 36.6 ps at TT, 35.0 ps at FF on `pe_rvalid[4]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-seventh |
-| Clock slew at TT | 60 ps | 42.3 ps | run signoff-seventh |
-| Data slew | 320 ps | 351 ps at SS on 1 pin (missed), met at TT and FF | run signoff-seventh |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +1.7 ps at SS, +110.6 ps at TT, +164.1 ps at FF | run signoff-eighth |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +22.3 ps SS, +14.8 ps TT, +8.7 ps FF | run signoff-eighth |
+| Scan shift at 100 MHz | setup and hold met | setup +426.4 ps at SS; hold as above | run signoff-eighth |
+| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 20.3 ps at SS, 16.5 ps at TT, 14.7 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-eighth |
+| Clock slew at TT | 60 ps | 30.8 ps | run signoff-eighth |
+| Data slew | 320 ps | 287.8 ps at SS, met at every corner | run signoff-eighth |
 | Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-fifth |
 | Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-fifth |
 | Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload`, run rate-depth1..4, `make check-array` |
-| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 63,286 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-seventh |
-| SLVT share | at most 25% | 4.06% | own check, run signoff-seventh |
+| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,595 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-eighth |
+| SLVT share | at most 25% | 4.00% | own check, run signoff-eighth |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
-| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-seventh, CI |
-| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-seventh |
-| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.30% (9.1 mV) | run signoff-seventh |
-| DRC, LVS | no error class beyond a stock block's | both pass | run signoff-seventh |
-| Power (workload, TT) | | 110.6 mW, of which SRAMs 63.6 mW | run signoff-seventh |
-| Clock tree (clk) | | 388 ps insertion, 117 ps skew at SS | run signoff-seventh |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-eighth, CI |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-eighth |
+| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.44% (10.1 mV) | run signoff-eighth |
+| DRC, LVS | no error class beyond a stock block's | drc passes; lvs fails on 1 open net (missed) | run signoff-eighth |
+| Power (workload, TT) | | 109.8 mW, of which SRAMs 63.6 mW | run signoff-eighth |
+| Clock tree (clk) | | 382 ps insertion, 120 ps skew at SS | run signoff-eighth |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 
@@ -63,7 +63,8 @@ check failing on planted faults. Integration is described in
 `doc/integration.rst`. The hand-off and the integration notes come from run
 signoff-fifth: its stages ran at commit d722d46, its sign-off and hand-off at
 commit 3e1c5c1, which changes no stage input. The figures above are those of
-run signoff-seventh, which made no hand-off.
+run signoff-eighth, whose hand-off folder was built and checked but not
+released, since the run is not signed off.
 
 ## Status
 
@@ -96,21 +97,27 @@ Closed:
   place, GDS and hand-off views.
 * Data slew and port buffers, which missed in run signoff-second, pass since
   run signoff-fourth. Hold passed at every corner in runs signoff-fourth and
-  signoff-fifth, missed at FF in run signoff-sixth, and passes again in run
-  signoff-seventh (+8.8 ps).
+  signoff-fifth, missed at FF in run signoff-sixth, and passes again in runs
+  signoff-seventh (+8.8 ps) and signoff-eighth (+8.7 ps).
 * Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
   design against its constraints, macros and supplies; floorplan and scan
   targets; scan flush through every chain; four-state run; Vt mix; GDS layers;
   and the hand-off folder (`runs/signoff-fifth.rst`).
 
-Open (rows in `signoff/pending`, figures of run signoff-seventh):
+Open (rows in `signoff/pending`, figures of run signoff-eighth):
 
-* Data slew at SS, 351 ps against 320 ps on one pin in both modes: the 42 um
-  output net of a scan flop seeded under its pin. The ECO's slew repair times
-  changed nets from global routes, where this net reads within the limit.
-  Commit cb78df9 takes the drivers of nets that miss the limit on the
-  extraction one drive strength up before the ECO's repairs; it has not yet
-  been through a whole sign-off run.
+* One open net, failing routing, lvs and parasitics: the scan link `_09723_`
+  is open at `u_forward.g_link2[3].payload_q[13]_reg/SI`. The ECO's first
+  round routed it again in place and left the SI branch out, and the router
+  reported 0 violations. The ECO has no connectivity check of its own; one
+  after each ECO route, with the open nets routed again, is the fix, and it
+  was not written. Why the net lost its wires in the first round was not
+  found (record signoff-eighth).
+
+Closed in run signoff-eighth (record `runs/signoff-eighth.rst`): data slew at
+SS, 351 ps on one pin in run signoff-seventh, now met (worst 287.8 ps). The
+ECO takes the drivers of nets that miss the limit on the extraction one drive
+strength up before its repairs (commit cb78df9).
 
 Closed in run signoff-seventh (record `runs/signoff-seventh.rst`):
 
@@ -128,19 +135,17 @@ Closed in run signoff-seventh (record `runs/signoff-seventh.rst`):
   against 32.8 ps.
 
 Closed in run signoff-sixth: clock slew at TT, 66.8 ps in run signoff-fifth,
-27.8 ps then and 42.3 ps in run signoff-seventh. Commits c5604b2 and 4028f86
+27.8 ps then, 42.3 ps in run signoff-seventh and 30.8 ps in run
+signoff-eighth. Commits c5604b2 and 4028f86
 cut every leaf wider than 30 um at the widest gap between its registers into
 groups of at most 25 um, each under a copy of its leaf buffer (record
 tree-trials).
 
-Flow changes not yet through a whole sign-off run:
-
-* Global routing assigns layers by resistance (commit 97a43cb). On run
-  signoff-seventh's tree database, leaf arrivals then moved from the tree
-  stage's estimate by -9.7 to +13.0 ps at global route (spread 22.7 ps,
-  against 87.8 ps), setup before repair went from -27.4 to -2.9 ps and hold
-  from -55.0 to -8.8 ps (record tree-trials, trial R).
-* The ECO's extracted-slew sizing (commit cb78df9, above).
+Flow change taken through run signoff-eighth: global routing assigns layers by
+resistance (commit 97a43cb). Leaf arrivals moved from the tree stage's
+estimate by 22.7 ps at global route (87.8 ps in run signoff-seventh) and by
+34.1 ps at the final database (61.0 ps), and port-register skew fell from
+39.0 to 20.3 ps (record tree-trials, trial R, and record signoff-eighth).
 
 Earlier flow changes, taken through run signoff-sixth (record
 `runs/signoff-sixth.rst`):
@@ -151,7 +156,9 @@ Earlier flow changes, taken through run signoff-sixth (record
   and 172 outputs beyond 30 um before. Left to the placer are the registers
   fed by several `seq_mode` bits and the two behind `seq_stall` (up to
   193 um away). The seeding leaves some port registers driving logic far
-  away: the slew miss above is one of them.
+  away: the slew miss of run signoff-seventh was one of them, and the worst
+  setup path of run signoff-eighth (+1.7 ps at SS, from `seq_stride[0]` to
+  `stall_q_reg/D`) ends at one of the unseeded registers.
 
 Known weaknesses:
 
@@ -174,20 +181,20 @@ Known weaknesses:
 * SRAM timing rests on the kit's typical-only abstract, so SRAM path figures
   are estimates.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
-* Clock arrivals estimated at the tree stage (clock wires as M5) move at
-  global route, by 56 ps across leaf nets in run signoff-fifth, 106 ps in run
-  signoff-sixth and 87.8 ps in run signoff-seventh. Over the SRAM row only M6
-  runs east to west, shared with the power straps and every crossing signal
-  (record tree-trials). Global routing with layers assigned by resistance cut
-  the spread to 22.7 ps in trial R; what the detailed route keeps of that is
-  not yet measured. `set_routing_alpha -clock_nets` was started and stopped
-  unfinished; a non-default rule was not tried. Hold repair at global route
-  and in the ECO absorbs the drift with more buffers.
+* Clock arrivals estimated at the tree stage (clock wires as M5) moved at
+  global route by up to 106 ps across leaf nets before global routing
+  assigned layers by resistance; in run signoff-eighth they move by 22.7 ps
+  there and by 34.1 ps to the final database. Over the SRAM row only M6 runs
+  east to west, shared with the power straps and every crossing signal
+  (record tree-trials). `set_routing_alpha -clock_nets` was started and
+  stopped unfinished; a non-default rule was not tried.
 * The ECO routes in place, but the router's first iterations still visit
   every tile, so each of its two rounds takes about half an hour however few
   nets changed. Should routing in place stop with DRT-1231 on a case that the
   split-end mending does not cover, the stage retries with the named pins'
-  nets unrouted and then routes the whole design afresh.
+  nets unrouted and then routes the whole design afresh. Nothing in the
+  stage checks that a net routed in place reaches all its pins: in run
+  signoff-eighth one did not (open above).
 * The ECO estimates the nets it changes from global routes, which can be off
   by 16 ps of hold on one link and by 90 ps of slew on a 42 um net (record
   signoff-seventh). Its second round and the extracted-slew sizing repair on
