@@ -166,3 +166,22 @@ tree stage's arrivals within 23 ps, and the final database within 34 ps
 (from 85 ps in run signoff-sixth). Setup read worse after the detailed route
 than at global route (-14.0 against -1.0 ps after repair), which the ECO
 repaired.
+
+The open net: a check tried
+---------------------------
+
+After the run, ``report_parasitic_annotation -report_unannotated`` on this
+run's final database and its extraction listed the open net as the one
+partially unannotated driver::
+
+   Found 1 partially unannotated drivers.
+    u_forward.g_link2\[3\].payload_q\[10\]_reg/QN
+     u_forward.g_link2\[3\].payload_q\[13\]_reg/SI
+
+A version of ``flow/eco_route.tcl`` that ran this check after its extraction,
+took the wires off the nets it named and called ``detailed_route`` again in
+the same session was tried on this run's ECO output (scratch folder, 8
+threads). The check named ``_09723_`` alone, but the second routing call read
+3,602,795 violations in its first iteration, so the trial was stopped and the
+version was not committed. Routing the open nets again in a session of their
+own, from the written database, is the next step; it was not tried.

@@ -109,10 +109,12 @@ Open (rows in `signoff/pending`, figures of run signoff-eighth):
 * One open net, failing routing, lvs and parasitics: the scan link `_09723_`
   is open at `u_forward.g_link2[3].payload_q[13]_reg/SI`. The ECO's first
   round routed it again in place and left the SI branch out, and the router
-  reported 0 violations. The ECO has no connectivity check of its own; one
-  after each ECO route, with the open nets routed again, is the fix, and it
-  was not written. Why the net lost its wires in the first round was not
-  found (record signoff-eighth).
+  reported 0 violations. The ECO has no connectivity check of its own.
+  `report_parasitic_annotation -report_unannotated` on the extraction names
+  the net; routing it again in the same session after the extraction failed
+  in a trial (3.6 million violations read in the first iteration), and a
+  session of its own for that routing was not tried. Why the net lost its
+  wires in the first round was not found (record signoff-eighth).
 
 Closed in run signoff-eighth (record `runs/signoff-eighth.rst`): data slew at
 SS, 351 ps on one pin in run signoff-seventh, now met (worst 287.8 ps). The
