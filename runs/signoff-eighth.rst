@@ -114,6 +114,24 @@ ran on this database: 18 files, the folder check 56 passed and 0 failed, and
 with the planted faults 42 passed and 18 failed, every expected failure seen.
 No release was made from it, since the run is not signed off.
 
+SRAM clock lead (``make sram-clocks``, final database; lead of the SRAM clock
+pin on the mean register arrival, and the worst slack into and out of each
+SRAM, in ps)::
+
+   SRAM                                lead SS  lead FF   setup in    hold in  setup out
+   g_bank[0].u_bank.u_sram.u_macro       102.7     69.2      523.6       33.8      521.3
+   g_bank[1].u_bank.u_sram.u_macro       103.6     69.9      548.0       35.2      543.7
+   g_bank[2].u_bank.u_sram.u_macro        76.4     56.5      599.4       20.0      474.5
+   g_bank[3].u_bank.u_sram.u_macro        77.1     57.1      595.3       27.8      504.4
+   g_bank[4].u_bank.u_sram.u_macro        51.7     37.6      596.0       16.3      457.9
+   g_bank[5].u_bank.u_sram.u_macro        91.9     59.1      533.1       42.4      517.5
+   g_bank[6].u_bank.u_sram.u_macro       113.3     68.2      495.9       40.2      576.1
+   g_bank[7].u_bank.u_sram.u_macro       113.1     67.8      507.2       40.3      593.5
+
+At FF the lead lies between 37.6 and 69.9 ps, against the 50 ps planned; the
+shortest (bank 4) still leaves 16.3 ps of hold slack at the SRAM inputs, and
+setup into and out of every SRAM keeps over 450 ps.
+
 Global route and ECO
 --------------------
 
