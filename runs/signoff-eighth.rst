@@ -201,5 +201,11 @@ took the wires off the nets it named and called ``detailed_route`` again in
 the same session was tried on this run's ECO output (scratch folder, 8
 threads). The check named ``_09723_`` alone, but the second routing call read
 3,602,795 violations in its first iteration, so the trial was stopped and the
-version was not committed. Routing the open nets again in a session of their
-own, from the written database, is the next step; it was not tried.
+version was not committed. A second trial routed the net again in a session
+of its own, from this run's ECO database with the net's wires taken off (8
+threads, 16 minutes, 0 violations in the end). In that trial's extraction the
+net reaches all three pins, but the check still reported one partially
+unannotated driver, which was not identified. The guides of ``_09723_``
+cover the SI pin's routing cell on M2 only, while the other two pins also
+have M1 guides; whether that led the first round's router to leave the pin
+out was not checked. Neither trial is part of the flow.

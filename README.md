@@ -112,9 +112,11 @@ Open (rows in `signoff/pending`, figures of run signoff-eighth):
   reported 0 violations. The ECO has no connectivity check of its own.
   `report_parasitic_annotation -report_unannotated` on the extraction names
   the net; routing it again in the same session after the extraction failed
-  in a trial (3.6 million violations read in the first iteration), and a
-  session of its own for that routing was not tried. Why the net lost its
-  wires in the first round was not found (record signoff-eighth).
+  in a trial (3.6 million violations read in the first iteration). Routed
+  again in a session of its own, the net reached all its pins, but the check
+  then named another partially annotated driver, not identified; neither
+  trial is in the flow. Why the net lost its wires in the first round was not
+  found (record signoff-eighth).
 
 Closed in run signoff-eighth (record `runs/signoff-eighth.rst`): data slew at
 SS, 351 ps on one pin in run signoff-seventh, now met (worst 287.8 ps). The
