@@ -114,7 +114,7 @@ Open (rows in `signoff/pending`, figures of run signoff-eighth):
   the net; routing it again in the same session after the extraction failed
   in a trial (3.6 million violations read in the first iteration). Routed
   again in a session of its own, the net reached all its pins, but the check
-  then named another partially annotated driver, not identified; neither
+  then named another partially unannotated driver, not identified; neither
   trial is in the flow. Why the net lost its wires in the first round was not
   found (record signoff-eighth).
 
