@@ -172,21 +172,31 @@ $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
 
 # Two rounds. In each, the repaired nets are routed in place first, then once
 # more with the nets of pins that the router found no access to, and only then
-# is the whole design routed again from its global routes. The second round
+# is the whole design routed again from its global routes. Nets that the
+# connectivity check then finds open are routed again in sessions of their own,
+# at most three, and the stage fails if any is still open. The second round
 # repairs on the first round's extraction.
+define eco_round
+	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco$(1)_route.log flow/eco_route.tcl || \
+	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco$(1)_route.log \
+	    $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco$(1)_route_retry.log flow/eco_route.tcl || \
+	  ECO_ROUTE=full $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco$(1)_route_full.log flow/eco_route.tcl
+	for attempt in 1 2 3; do \
+	  test -s $(BUILD_DIR)/8_eco_open.txt || break; \
+	  ECO_ROUTE=reconnect $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco$(1)_reconnect_$$attempt.log flow/eco_route.tcl || exit 1; \
+	done; \
+	if test -s $(BUILD_DIR)/8_eco_open.txt; then \
+	  echo "ECO: nets still open after three sessions: $$(tr '\n' ' ' < $(BUILD_DIR)/8_eco_open.txt)"; exit 1; \
+	fi
+endef
+
 $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef &: $(BUILD_DIR)/8_eco.stamp
 	$(OPENROAD) flow/eco.tcl
-	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route.log flow/eco_route.tcl || \
-	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco_route.log \
-	    $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route_retry.log flow/eco_route.tcl || \
-	  ECO_ROUTE=full $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_route_full.log flow/eco_route.tcl
+	$(call eco_round,)
 	mv $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco_1.odb
 	mv $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/8_eco_1.spef
 	ECO_ROUND=2 $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2.log flow/eco.tcl
-	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route.log flow/eco_route.tcl || \
-	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco_2_route.log \
-	    $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route_retry.log flow/eco_route.tcl || \
-	  ECO_ROUTE=full $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2_route_full.log flow/eco_route.tcl
+	$(call eco_round,_2)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 # The timing views are written one corner a session, so that neither takes the

@@ -16,16 +16,26 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 }
 
-read_db $build_dir/8_eco_placed.odb
+# ECO_ROUTE=reconnect reads the routed database of this round again and
+# routes the nets that the connectivity check below found open.
+if {$::env(ECO_ROUTE) eq "reconnect"} {
+  read_db $build_dir/8_eco.odb
+} else {
+  read_db $build_dir/8_eco_placed.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
-set changes [open $build_dir/8_eco_changes.txt]
-set changed_nets [lindex [lsearch -inline -index 0 [split [read $changes] "\n"] nets] 1]
-close $changes
+if {$::env(ECO_ROUTE) eq "reconnect"} {
+  set changed_nets 0
+} else {
+  set changes [open $build_dir/8_eco_changes.txt]
+  set changed_nets [lindex [lsearch -inline -index 0 [split [read $changes] "\n"] nets] 1]
+  close $changes
+}
 
 # SPLIT WIRE ENDS
 # detailed_route cuts a wire where it crosses the edge of a routing tile, and
@@ -238,6 +248,26 @@ if {$::env(ECO_ROUTE) ne "full"} {
   puts "Split wire ends extended: $extended on $extended_nets nets; nets routed again for uncovered ends: [llength $rerouted]; wires not read: $unread"
 }
 
+# CLOCK RULES
+# The tree builder gives each gated branch's root net a non-default rule of
+# double spacing. Read back for routing in place, such wires broke that rule at
+# their pins: in a trial on run signoff-eighth's ECO database, 419 of the 423
+# violations that the router reported after its first pass, before it had
+# changed any wire but one net's, were Metal Spacing on M1 and M2 between a
+# branch's root net and a rail or a neighbour. The router then ripped up and
+# routed again about 900 unchanged nets, clock nets among them, and in run
+# signoff-eighth one of them lost the branch to a pin. The wires stay as they
+# are; the rule is taken off here, so that the router holds them to the
+# technology's spacing, as sign-off does. With it off, the same trial read 8.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "Non-default rules taken off: $ruled nets"
+
 # DETAILED ROUTE
 # In place, only the nets that lost their wires are routed. Should a pin still
 # be left with no access point (DRT-1231), make runs this script again with
@@ -266,6 +296,25 @@ if {$::env(ECO_ROUTE) eq "retry"} {
     }
   }
   puts "ECO retry: wires removed from $removed nets of [llength [lsort -unique $pins]] pins named in DRT-1231"
+}
+if {$::env(ECO_ROUTE) eq "reconnect"} {
+  set handle [open $build_dir/8_eco_open.txt]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![llength $names]} {
+    error "ECO reconnect: 8_eco_open.txt names no net"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO reconnect: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed_nets
+  }
+  puts "ECO reconnect: wires removed from [llength $names] open nets: [join $names]"
 }
 if {$::env(ECO_ROUTE) eq "full"} {
   foreach net [$block getNets] {
@@ -299,3 +348,82 @@ report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay min -group_path_count 10 -format end
+
+# CONNECTIVITY
+# The router reports spacing and shorts, not opens. In run signoff-eighth a net
+# that it had changed in place lost the branch to one of its pins, and it
+# reported no violation. Every driver is read back from the extraction: a net
+# whose parasitics miss some of its pins is open, and so is a net with loads
+# and no parasitics at all (drivers with no load, such as the tree's dummy
+# loads and unread input bits, have none). The open nets go to 8_eco_open.txt,
+# and make routes them again in a session of their own (ECO_ROUTE=reconnect).
+proc open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set section ""
+  set counts [dict create]
+  set drivers [dict create unannotated {} partial {}]
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line match count]} {
+      set section unannotated
+      dict set counts $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line match count]} {
+      set section partial
+      dict set counts $section $count
+    } elseif {[regexp {^ (\S+)$} $line match pin]} {
+      if {$section eq ""} {
+        error "connectivity: pin line ahead of a section: $line"
+      }
+      dict lappend drivers $section $pin
+    } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
+      # a load that the parasitics miss
+    } elseif {[string trim $line] ne ""} {
+      error "connectivity: line not read: $line"
+    }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $drivers $section]]} {
+      error "connectivity: the $section section of report_parasitic_annotation was not read in full"
+    }
+  }
+  set open {}
+  foreach section {unannotated partial} {
+    foreach name [dict get $drivers $section] {
+      set iterm [[ord::get_db_block] findITerm $name]
+      set bterm NULL
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      }
+      if {$iterm eq "NULL" && $bterm eq "NULL"} {
+        error "connectivity: no pin or port $name"
+      }
+      # An output left unconnected, such as a dummy load's, drives no net.
+      if {$net eq "NULL" && $section eq "unannotated"} continue
+      if {$net eq "NULL"} {
+        error "connectivity: no net for driver $name"
+      }
+      set loads 0
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      foreach load [$net getBTerms] {
+        incr loads [expr {[$load getIoType] eq "OUTPUT"}]
+      }
+      if {$section eq "partial" || $loads > 0} {
+        lappend open [$net getName]
+      }
+    }
+  }
+  puts "Connectivity: [dict get $counts unannotated] drivers without parasitics, [dict get $counts partial] with partial parasitics; open nets: [llength $open] [join $open]"
+  return [lsort -unique $open]
+}
+set open [open_nets]
+set handle [open $build_dir/8_eco_open.txt w]
+foreach name $open {
+  puts $handle $name
+}
+close $handle
