@@ -250,15 +250,18 @@ if {$::env(ECO_ROUTE) ne "full"} {
 
 # CLOCK RULES
 # The tree builder gives each gated branch's root net a non-default rule of
-# double spacing. Read back for routing in place, such wires broke that rule at
-# their pins: in a trial on run signoff-eighth's ECO database, 419 of the 423
-# violations that the router reported after its first pass, before it had
-# changed any wire but one net's, were Metal Spacing on M1 and M2 between a
-# branch's root net and a rail or a neighbour. The router then ripped up and
-# routed again about 900 unchanged nets, clock nets among them, and in run
-# signoff-eighth one of them lost the branch to a pin. The wires stay as they
-# are; the rule is taken off here, so that the router holds them to the
-# technology's spacing, as sign-off does. With it off, the same trial read 8.
+# double spacing. Read back for routing in place, such wires break that rule at
+# their pins: in a trial on run signoff-eighth's ECO database, with one net's
+# wires taken off, the router counted 431 violations after its first pass and
+# 423 after its second, and 419 of those were Metal Spacing on M1 and M2
+# between a branch's root net and a rail or a neighbour. To clear them it
+# routes again nets that the ECO did not change: in the first round of run
+# signoff-eighth the wires of 891 nets outside the ECO's list came out
+# different, 218 of them clock nets, and one net lost the branch to a pin.
+# The wires stay as they are; the rule is taken off here, so that the
+# router holds them to the technology's spacing, as sign-off does. With the
+# rule off, the same trial counted 8 violations after the first pass and none
+# after the second. The final database carries no non-default rule.
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
