@@ -237,8 +237,8 @@ shape on any of the removed metal or via layers. The chip team must confirm
 this deviation, and in particular that the stock DRC and LVS decks still apply
 to a set-up without V9 and the pad layer.
 
-Estimates and open items
-------------------------
+Estimates and known weaknesses
+------------------------------
 
 The kit's SRAM (``fakeram_256x128``) has an abstract and a typical-only Liberty
 view, and no layout. What rests on it is an estimate:
@@ -250,22 +250,22 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is not signed off. One item stands open in the sign-off pending
-list: clock slew at TT is over its 60 ps limit on four clock pins (table,
-Clock slew at TT). Its cause is two leaves of the tree that span 29 um and
-55 um.
+The block is signed off: run signoff-ninth ended in SIGNOFF PASS, and the
+sign-off pending list is empty.
 
-These known weaknesses also stand:
+These known weaknesses stand (README, Known weaknesses):
 
 * One mutant of the return buffer survives, which no port-level sequence can
-  reach (README, Known weaknesses).
+  reach.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
-* Clock arrivals estimated at the tree stage still move at global route, by
-  56 ps across leaf nets (record tree-trials).
-* Port registers are not placed under their pins. Up to 98 um lie between a
-  port register and its pin, and those nets are buffered for slew.
-* The ECO stage routes the whole design again, because routing in place stops
-  on pins that it did not change (record signoff-fourth).
+* Clock arrivals estimated at the tree stage move by 33.6 ps across leaf nets
+  to the final database (record signoff-ninth).
+* The registers that take several ``seq_mode`` bits and the two behind
+  ``seq_stall`` are not placed under their pins; the worst setup path at SS
+  (+3.0 ps, ``seq_stride[0]`` to ``stall_q_reg/D``) ends at one of them.
+* The final database carries no non-default rule on its clock nets: the ECO
+  takes the tree's double-spacing rule off its 192 root nets before routing in
+  place. A later ECO on the database sees the technology's spacing only.
 
 Hand-off
 --------
@@ -299,7 +299,8 @@ the same SPEF (``smem_lib_compare.txt`` in the folder), their setup and hold
 arcs equal the block's timing without derates at every sampled port, so the
 chip applies its own 5% derates on top. Clock-to-output has one table, taken
 from the latest path, so a chip hold check on an output is optimistic, by up
-to 134 ps at SS (``seq_stall``) and 72 ps at FF. The models have no recovery or
+to 143 ps at SS (``seq_stall``) and 80 ps at FF against the block's timing
+with derates (run signoff-ninth). The models have no recovery or
 removal arcs, so ``rst_n`` and ``reg_rst_n`` carry only a setup arc to the
 first synchronizer stage, and no arc relates ``clk`` to ``reg_clk``, which the
 chip must declare asynchronous. ``reg_wdata[31:3]`` have no arcs, because only the
@@ -309,27 +310,27 @@ only.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-fifth is the whole
-sign-off run on the scripts of commit d722d46. Rows marked derived are computed
-from the row above them.
+Figures come from the run named in the second column. Run signoff-ninth is the
+whole sign-off run, signed off, on the scripts of commit 39db76f. Rows marked
+derived are computed from the row above them.
 
 ======================================  ==============  ============================================
 Figure                                  Run             Value
 ======================================  ==============  ============================================
-Setup WNS, func SS / TT / FF            signoff-fifth   +20.9 / +128.2 / +183.9 ps
-Hold WNS, func SS / TT / FF             signoff-fifth   +23.6 / +14.2 / +6.7 ps
-Setup WNS, shift SS                     signoff-fifth   +364.9 ps
-Clock latency, clock skew (sign-off's)  signoff-fifth   413 ps at SS, 136 ps
-Port registers from the mean arrival    signoff-fifth   12.5 ps (sign-off 45.5 ps, plan 30 ps)
-Clock slew at TT (limit 60 ps)          signoff-fifth   66.8 ps on 4 of 12,510 pins (open)
-Data slew at SS (limit 320 ps)          signoff-fifth   met
-Ports without a buffer                  signoff-fifth   none
-Workload power at TT, of which SRAMs    signoff-fifth   108.7 mW, 63.6 mW
-Supply current per rail at 0.7 V        derived         about 155 mA (from the power above)
-Static IR drop, worst rail              signoff-fifth   8.1 mV, 1.15%
-Chip share of the 3% limit              derived         12.9 mV, 1.85% (3% less the drop above)
-Indexed rate, one block, one round      signoff-fifth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-fifth   seven of 1,780 flip-flops, one of 50
-Placed cells, cell area, utilization    signoff-fifth   61,943, 9,272 um2, 51.7%
-SLVT share                              signoff-fifth   3.92% (own check)
+Setup WNS, func SS / TT / FF            signoff-ninth   +3.0 / +110.8 / +163.9 ps
+Hold WNS, func SS / TT / FF             signoff-ninth   +22.2 / +15.0 / +9.2 ps
+Setup WNS, shift SS                     signoff-ninth   +426.4 ps
+Clock latency, clock skew (sign-off's)  signoff-ninth   382 ps at SS, 121 ps
+Port registers from the mean arrival    signoff-ninth   20.3 ps at SS (sign-off 45.5 ps, plan 30 ps)
+Clock slew at TT (limit 60 ps)          signoff-ninth   30.8 ps
+Data slew at SS (limit 320 ps)          signoff-ninth   287.8 ps
+Ports without a buffer                  signoff-ninth   none
+Workload power at TT, of which SRAMs    signoff-ninth   109.8 mW, 63.6 mW
+Supply current per rail at 0.7 V        derived         about 157 mA (from the power above)
+Static IR drop, worst rail              signoff-ninth   10.1 mV, 1.44%
+Chip share of the 3% limit              derived         10.9 mV, 1.56% (3% less the drop above)
+Indexed rate, one block, one round      signoff-ninth   4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-ninth   seven of 1,780 flip-flops, one of 50
+Placed cells, cell area, utilization    signoff-ninth   62,595, 9,339 um2, 51.8%
+SLVT share                              signoff-ninth   4.00% (own check)
 ======================================  ==============  ============================================

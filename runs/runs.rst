@@ -427,3 +427,16 @@ something.
      - 6,915
      - 382, 120
      - 63.5, not recorded
+   * - signoff-ninth
+     - 39db76f
+     - whole sign-off run, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +9.2
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,339 (62,595 cells)
+     - signoff-ninth
+     - 6,915
+     - 382, 121
+     - 63.5, not recorded

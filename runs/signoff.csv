@@ -8,13 +8,13 @@ smem,core_area_um2,40030.8
 smem,die_area_um2,41887.8
 smem,excepted_endpoints,1048
 smem,exceptions,14
-smem,hold_slack_ns,0.008687
+smem,hold_slack_ns,0.009223
 smem,indexed_cycles_per_vector,4
 smem,linear_gbps,140.814
 smem,max_delays_ns,0.909
 smem,period_ns,0.909
-smem,power_mw,109.843
-smem,setup_slack_ns,0.001735
+smem,power_mw,109.829
+smem,setup_slack_ns,0.003036
 smem,synth_cells,50157
 smem,timed_endpoints,54592
-smem,wire_length_um,846635
+smem,wire_length_um,846542

@@ -10,16 +10,12 @@ through a mirrored second omega network. A four-phase register port on its own
 clock gives configuration and conflict counters. The block is implemented flat
 in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
-![Routed layout](runs/signoff-eighth/final.png)
+![Routed layout](runs/signoff-ninth/final.png)
 
-The block is **not signed off**. The latest whole sign-off run (record
-`runs/signoff-eighth.rst`, stage inputs of commit cb78df9) ended in SIGNOFF
-FAIL: 25 checks pass, among them slack in both modes at every corner,
-electrical (data slew, which missed in run signoff-seventh), port-register
-skew (20.3 ps against 45.5 ps), clock slew, drc and ir. Routing, lvs and
-parasitics fail on one net: a scan link that the ECO routed again in place
-and left open at its SI pin. Those rows stand in `signoff/pending` with the
-cause. Release 1.0 (run signoff-fifth) remains the hand-off.
+The block is **signed off**: run signoff-ninth (record
+`runs/signoff-ninth.rst`, stage inputs of commit 39db76f) ended in SIGNOFF
+PASS with all 28 applicable checks passed, both modes at every corner, and
+`signoff/pending` is empty. Release 2.0 is its hand-off.
 
 ## Targets and results
 
@@ -28,43 +24,42 @@ typical-only abstract and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +1.7 ps at SS, +110.6 ps at TT, +164.1 ps at FF | run signoff-eighth |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +22.3 ps SS, +14.8 ps TT, +8.7 ps FF | run signoff-eighth |
-| Scan shift at 100 MHz | setup and hold met | setup +426.4 ps at SS; hold as above | run signoff-eighth |
-| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 20.3 ps at SS, 16.5 ps at TT, 14.7 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-eighth |
-| Clock slew at TT | 60 ps | 30.8 ps | run signoff-eighth |
-| Data slew | 320 ps | 287.8 ps at SS, met at every corner | run signoff-eighth |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +3.0 ps at SS, +110.8 ps at TT, +163.9 ps at FF | run signoff-ninth |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +22.2 ps SS, +15.0 ps TT, +9.2 ps FF | run signoff-ninth |
+| Scan shift at 100 MHz | setup and hold met | setup +426.4 ps at SS; hold as above | run signoff-ninth |
+| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 20.3 ps at SS, 16.5 ps at TT, 14.6 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-ninth; tree estimate and distances from its tree and route stages (run signoff-eighth) |
+| Clock slew at TT | 60 ps | 30.8 ps | run signoff-ninth |
+| Data slew | 320 ps | 287.8 ps at SS, met at every corner | run signoff-ninth |
 | Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-fifth |
 | Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-fifth |
 | Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload`, run rate-depth1..4, `make check-array` |
-| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,595 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-eighth |
-| SLVT share | at most 25% | 4.00% | own check, run signoff-eighth |
+| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,595 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-ninth |
+| SLVT share | at most 25% | 4.00% | own check, run signoff-ninth |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
-| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-eighth, CI |
-| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-eighth |
-| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.44% (10.1 mV) | run signoff-eighth |
-| DRC, LVS | no error class beyond a stock block's | drc passes; lvs fails on 1 open net (missed) | run signoff-eighth |
-| Power (workload, TT) | | 109.8 mW, of which SRAMs 63.6 mW | run signoff-eighth |
-| Clock tree (clk) | | 382 ps insertion, 120 ps skew at SS | run signoff-eighth |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-ninth, CI |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-ninth |
+| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.44% (10.1 mV) | run signoff-ninth |
+| DRC, LVS | no error class beyond a stock block's | drc and lvs pass | run signoff-ninth |
+| Power (workload, TT) | | 109.8 mW, of which SRAMs 63.6 mW | run signoff-ninth |
+| Clock tree (clk) | | 382 ps insertion, 121 ps skew at SS | run signoff-ninth |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is the hand-off of the block as it stands, not signed off, with
-the open item below. `make handoff` collects into `build/smem/handoff` the
-GDS, the abstract LEF (M1 to M7 obstructed over the die, cut open at the
-signal pins and at the M7 supply straps), Liberty models at SS and FF with
-their comparison against full-block timing, the netlists with and without
-supplies, the SPEF, an SDC for each mode written from the final database, the
-pin order, and the derived-technology script with its outputs. `make
-handoff-check` checks that folder and `make handoff-check-fault` shows the
-check failing on planted faults. Integration is described in
-`doc/integration.rst`. The hand-off and the integration notes come from run
-signoff-fifth: its stages ran at commit d722d46, its sign-off and hand-off at
-commit 3e1c5c1, which changes no stage input. The figures above are those of
-run signoff-eighth, whose hand-off folder was built and checked but not
-released, since the run is not signed off.
+Release 2.0 is the signed-off hand-off of run signoff-ninth. `make handoff`
+collects into `build/smem/handoff` the GDS, the abstract LEF (M1 to M7
+obstructed over the die, cut open at the signal pins and at the M7 supply
+straps), Liberty models at SS and FF with their comparison against
+full-block timing, the netlists with and without supplies, the SPEF, an SDC
+for each mode written from the final database, the pin order, and the
+derived-technology script with its outputs. `make handoff-check` checks that
+folder and `make handoff-check-fault` shows the check failing on planted
+faults; both ran on run signoff-ninth's folder (record signoff-ninth).
+Integration is described in `doc/integration.rst`, whose measured figures
+come from run signoff-ninth. The folder is built, not committed: `make
+handoff` at commit 39db76f or later (no stage input changed since) rebuilds
+it. Release 1.0 was the hand-off of run signoff-fifth, not signed off.
 
 ## Status
 
@@ -94,29 +89,36 @@ Closed:
   balancing, branch delays trimmed and port registers pulled to the mean
   arrival, global routing with layers assigned by resistance, detailed
   routing, an ECO stage of two rounds on the routed database, routed in
-  place, GDS and hand-off views.
+  place and checked for open nets after each round, GDS and hand-off views.
+* Sign-off: SIGNOFF PASS in run signoff-ninth (stage inputs of commit
+  39db76f), all 28 applicable checks, both modes at every corner;
+  `signoff/pending` is empty.
 * Data slew and port buffers, which missed in run signoff-second, pass since
   run signoff-fourth. Hold passed at every corner in runs signoff-fourth and
   signoff-fifth, missed at FF in run signoff-sixth, and passes again in runs
-  signoff-seventh (+8.8 ps) and signoff-eighth (+8.7 ps).
+  signoff-seventh (+8.8 ps), signoff-eighth (+8.7 ps) and signoff-ninth
+  (+9.2 ps).
 * Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
   design against its constraints, macros and supplies; floorplan and scan
   targets; scan flush through every chain; four-state run; Vt mix; GDS layers;
   and the hand-off folder (`runs/signoff-fifth.rst`).
 
-Open (rows in `signoff/pending`, figures of run signoff-eighth):
+Open: nothing in `signoff/pending`. The known weaknesses below stand.
 
-* One open net, failing routing, lvs and parasitics: the scan link `_09723_`
-  is open at `u_forward.g_link2[3].payload_q[13]_reg/SI`. The ECO's first
-  round routed it again in place and left the SI branch out, and the router
-  reported 0 violations. The ECO has no connectivity check of its own.
-  `report_parasitic_annotation -report_unannotated` on the extraction names
-  the net; routing it again in the same session after the extraction failed
-  in a trial (3.6 million violations read in the first iteration). Routed
-  again in a session of its own, the net reached all its pins, but the check
-  then named another partially unannotated driver, not identified; neither
-  trial is in the flow. Why the net lost its wires in the first round was not
-  found (record signoff-eighth).
+Closed in run signoff-ninth (record `runs/signoff-ninth.rst`): the open net
+of run signoff-eighth, which failed routing, lvs and parasitics. Routing in
+place, the ECO's router read the clock roots' non-default rule (double
+spacing, from the tree builder) as 423 spacing violations at their pins and
+rewrote 891 nets that the ECO had not changed; one, the scan link `_09723_`,
+lost its branch to an SI pin. The ECO now takes the rule off before routing
+in place (commit 69ccc00: 29% fewer violations after the first pass, first
+round's routing 10 min against 22 min), checks every net's connectivity on
+each round's extraction (`report_parasitic_annotation -report_unannotated`,
+seen to name the open net on run signoff-eighth's data and none on run
+signoff-seventh's), and routes open nets again in sessions of their own, at
+most three, failing the stage if any stays open. In run signoff-ninth the
+first round still opened `_09723_`; the check named it, one reconnect
+session routed it, and sign-off's routing, lvs and parasitics pass.
 
 Closed in run signoff-eighth (record `runs/signoff-eighth.rst`): data slew at
 SS, 351 ps on one pin in run signoff-seventh, now met (worst 287.8 ps). The
@@ -161,8 +163,9 @@ Earlier flow changes, taken through run signoff-sixth (record
   fed by several `seq_mode` bits and the two behind `seq_stall` (up to
   193 um away). The seeding leaves some port registers driving logic far
   away: the slew miss of run signoff-seventh was one of them, and the worst
-  setup path of run signoff-eighth (+1.7 ps at SS, from `seq_stride[0]` to
-  `stall_q_reg/D`) ends at one of the unseeded registers.
+  setup path of runs signoff-eighth and signoff-ninth (+1.7 and +3.0 ps at
+  SS, from `seq_stride[0]` to `stall_q_reg/D`) ends at one of the unseeded
+  registers.
 
 Known weaknesses:
 
@@ -188,17 +191,26 @@ Known weaknesses:
 * Clock arrivals estimated at the tree stage (clock wires as M5) moved at
   global route by up to 106 ps across leaf nets before global routing
   assigned layers by resistance; in run signoff-eighth they move by 22.7 ps
-  there and by 34.1 ps to the final database. Over the SRAM row only M6 runs
-  east to west, shared with the power straps and every crossing signal
-  (record tree-trials). `set_routing_alpha -clock_nets` was started and
-  stopped unfinished; a non-default rule was not tried.
-* The ECO routes in place, but the router's first iterations still visit
-  every tile, so each of its two rounds takes about half an hour however few
-  nets changed. Should routing in place stop with DRT-1231 on a case that the
-  split-end mending does not cover, the stage retries with the named pins'
-  nets unrouted and then routes the whole design afresh. Nothing in the
-  stage checks that a net routed in place reaches all its pins: in run
-  signoff-eighth one did not (open above).
+  there, and by 33.6 ps to the final database in run signoff-ninth. Over the
+  SRAM row only M6 runs east to west, shared with the power straps and every
+  crossing signal (record tree-trials). `set_routing_alpha -clock_nets` was
+  started and stopped unfinished. The tree builder's double-spacing rule
+  covers only the 192 root nets of the clock branches, and the ECO takes it
+  off before routing in place, so the final database carries none; a rule
+  over every clock net was not tried.
+* The ECO routes in place, but the router's first pass still visits every
+  tile (about 4.5 minutes at 8 threads, after 4 minutes of pin access), and
+  each reconnect session costs as much again: the stage took 45 minutes in
+  run signoff-ninth. Should routing in place stop with DRT-1231 on a case
+  that the split-end mending does not cover, the stage retries with the
+  named pins' nets unrouted and then routes the whole design afresh.
+* Why the router drops a branch of a net that it routes again in place is
+  not settled. In runs signoff-eighth and signoff-ninth it dropped the same
+  SI branch of `_09723_`, whose split piece at the pin the mending had made
+  lie wholly inside the pin's M2 shape; in a trial it dropped the SI branch of
+  another scan link with a 3 dbu split piece there (record signoff-ninth).
+  The connectivity check and the reconnect sessions catch such nets; should
+  three sessions not connect them, the stage fails.
 * The ECO estimates the nets it changes from global routes, which can be off
   by 16 ps of hold on one link and by 90 ps of slew on a 42 um net (record
   signoff-seventh). Its second round and the extracted-slew sizing repair on
