@@ -153,10 +153,11 @@ The ECO
      - 45 min
 
 With the rule off, the first round's router counted 29% fewer violations
-after its first pass (2,125 against 3,012) and reached none after its fifth pass, in less than half
-the time. The first round still opened ``_09723_`` at its SI pin, exactly as in
-run signoff-eighth (the same wires, less the branch to the SI pin), so the
-clock rule's counts were not what opened that net. The connectivity check
+after its first pass (2,125 against 3,012) and reached none after its fifth
+pass, in less than half the time. The first round still opened ``_09723_`` at
+its SI pin, with the same wires as in run signoff-eighth's first round (those
+of the detailed route less the branch to the SI pin, and the part near
+``_71232_`` routed again), so the clock rule was not what opened that net. The connectivity check
 named it, one reconnect session routed it to all three pins, and the check
 after that session and after round 2 found no open net. Sign-off's routing,
 lvs and parasitics checks pass on the result.
@@ -195,9 +196,8 @@ led to the change.
   neighbour at their pins. These are the 192 nets that the tree builder gives
   a non-default rule of double spacing. The rule is the tree's, not the
   technology's, and sign-off's drc passed on the same wires. To clear those
-  counts the router routes again what lies near them, which is why each
-  round's first passes visited the whole die and rewrote nets that had not
-  changed.
+  counts the router routes again what lies near them, which is why a round
+  rewrote nets that had not changed and took over 20 minutes to route.
 * The same reading with the rule taken off every net: 8 violations after the
   first pass and none after the second, 9 min 21 s for both passes (the
   session trial with the rule had taken 16 min).

@@ -106,19 +106,21 @@ Closed:
 Open: nothing in `signoff/pending`. The known weaknesses below stand.
 
 Closed in run signoff-ninth (record `runs/signoff-ninth.rst`): the open net
-of run signoff-eighth, which failed routing, lvs and parasitics. Routing in
-place, the ECO's router read the clock roots' non-default rule (double
-spacing, from the tree builder) as 423 spacing violations at their pins and
-rewrote 891 nets that the ECO had not changed; one, the scan link `_09723_`,
-lost its branch to an SI pin. The ECO now takes the rule off before routing
-in place (commit 69ccc00: 29% fewer violations after the first pass, first
-round's routing 10 min against 22 min), checks every net's connectivity on
-each round's extraction (`report_parasitic_annotation -report_unannotated`,
-seen to name the open net on run signoff-eighth's data and none on run
-signoff-seventh's), and routes open nets again in sessions of their own, at
-most three, failing the stage if any stays open. In run signoff-ninth the
-first round still opened `_09723_`; the check named it, one reconnect
-session routed it, and sign-off's routing, lvs and parasitics pass.
+of run signoff-eighth, which failed routing, lvs and parasitics. The ECO now
+checks every net's connectivity on each round's extraction
+(`report_parasitic_annotation -report_unannotated`, seen to name the open net
+on run signoff-eighth's data and none on run signoff-seventh's), and routes
+open nets again in sessions of their own, at most three, failing the stage
+if any stays open (commit 69ccc00). In run signoff-ninth the first round
+opened `_09723_` again, the check named it, one reconnect session routed it,
+and sign-off's routing, lvs and parasitics pass. What makes the router drop
+that branch is not settled (Known weaknesses). The same commit takes the
+clock roots' non-default rule (double spacing, from the tree builder) off
+before routing in place: read back, it gave 419 of the router's 423 counted
+violations in a trial, and the router rewrote 891 nets that the ECO had not
+changed to clear them. With the rule off the first round counted 29% fewer
+violations after its first pass and routed in 10 minutes against 22; it was
+not what opened `_09723_`.
 
 Closed in run signoff-eighth (record `runs/signoff-eighth.rst`): data slew at
 SS, 351 ps on one pin in run signoff-seventh, now met (worst 287.8 ps). The
