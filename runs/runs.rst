@@ -439,4 +439,4 @@ something.
      - signoff-ninth
      - 6,915
      - 382, 121
-     - 63.5, not recorded
+     - 63.5, 10.6 (source less target latency in the final stage's report_clock_skew)
