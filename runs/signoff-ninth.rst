@@ -162,15 +162,41 @@ named it, one reconnect session routed it to all three pins, and the check
 after that session and after round 2 found no open net. Sign-off's routing,
 lvs and parasitics checks pass on the result.
 
-Why the router drops that branch is not settled. Before the first round, the
-split-end mending extended the net's bare end at the SI pin, and the 9 dbu
-piece that ends there then lies wholly inside the pin's M2 shape; the router
-kept the rest of the net and routed the part near ``_71232_`` again. In the
-trial of record signoff-eighth, which had no mending and kept the clock rule,
-the open net was another scan link whose split piece at its SI pin was 3 dbu
-long. Both pins are SI pins of SDFHx1, whose pin carries an M2 shape. This is
-a reading of two cases, not a proof; the connectivity check and the reconnect
-session stand whatever the cause.
+Why the router drops that branch: a trial
+-----------------------------------------
+
+Before the first round, the split-end mending extended the net's bare end at
+the SI pin, and the 9 dbu piece that ends there then lies wholly inside the
+pin's M2 shape (the pin of SDFHx1's SI carries an M2 shape). After the run,
+the first round was repeated in a scratch folder from this run's detailed
+route at 7 threads (the run's other cores were busy): the ECO's repairs gave
+the same figures (845 nets to route, setup +14.3 ps and hold +10.0 ps on
+estimates), and the route in place ran twice from that placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route in place, 7 threads
+     - Split ends extended
+     - Violations after each pass
+     - Open nets (connectivity check)
+   * - as the flow has it
+     - 41 on 40 nets
+     - 2,125, 208, 156, 11, 0
+     - 1: ``_09723_``
+   * - ``_09723_``'s end left bare
+     - 40 on 39 nets
+     - 2,125, 208, 156, 2, 0
+     - none
+
+So the mending of that one end is what leads the router to drop the branch,
+on this database. In the trial of record signoff-eighth, which had no mending
+and kept the clock rule, the open net was another scan link, whose split
+piece at its SI pin was 3 dbu long and reached 7 dbu past the pin's M2 shape;
+that case is not explained by the mending. A mending that routes such a net
+again instead of extending an end into a piece lying wholly inside a pin
+shape was not written in this run; the connectivity check and the reconnect
+session catch the open net either way.
 
 The open net of run signoff-eighth
 ----------------------------------

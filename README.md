@@ -113,8 +113,9 @@ on run signoff-eighth's data and none on run signoff-seventh's), and routes
 open nets again in sessions of their own, at most three, failing the stage
 if any stays open (commit 69ccc00). In run signoff-ninth the first round
 opened `_09723_` again, the check named it, one reconnect session routed it,
-and sign-off's routing, lvs and parasitics pass. What makes the router drop
-that branch is not settled (Known weaknesses). The same commit takes the
+and sign-off's routing, lvs and parasitics pass. A trial after the run
+traced that open to the split-end mending of the net's end at the SI pin
+(Known weaknesses). The same commit takes the
 clock roots' non-default rule (double spacing, from the tree builder) off
 before routing in place: read back, it gave 419 of the router's 423 counted
 violations in a trial, and the router rewrote 891 nets that the ECO had not
@@ -206,13 +207,15 @@ Known weaknesses:
   run signoff-ninth. Should routing in place stop with DRT-1231 on a case
   that the split-end mending does not cover, the stage retries with the
   named pins' nets unrouted and then routes the whole design afresh.
-* Why the router drops a branch of a net that it routes again in place is
-  not settled. In runs signoff-eighth and signoff-ninth it dropped the same
-  SI branch of `_09723_`, whose split piece at the pin the mending had made
-  lie wholly inside the pin's M2 shape; in a trial it dropped the SI branch of
-  another scan link with a 3 dbu split piece there (record signoff-ninth).
-  The connectivity check and the reconnect sessions catch such nets; should
-  three sessions not connect them, the stage fails.
+* The split-end mending can itself open a net. Repeating the first ECO round
+  of run signoff-ninth at 7 threads, the router dropped `_09723_`'s SI branch
+  when the mending extended its bare end there (the extended piece then lies
+  wholly inside the pin's M2 shape) and left no net open when that one end
+  was left bare (record signoff-ninth). A mending that routes such a net
+  again instead was not written. In a trial without mending another scan
+  link opened in the same way, which the mending does not explain. The
+  connectivity check and the reconnect sessions catch such nets; should three
+  sessions not connect them, the stage fails.
 * The ECO estimates the nets it changes from global routes, which can be off
   by 16 ps of hold on one link and by 90 ps of slew on a 42 um net (record
   signoff-seventh). Its second round and the extracted-slew sizing repair on
