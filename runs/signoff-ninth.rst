@@ -19,6 +19,24 @@ checks, the target check, ``make sram-clocks``, ``signoff run --record``
 and ``make handoff handoff-check handoff-check-fault`` then ran in that
 clone, with ``signoff/pending`` empty.
 
+Clean run
+---------
+
+``make signoff NUM_THREADS=8`` then ran from a fresh clone at commit b3b5896
+(stage inputs equal to commit 39db76f) with an empty build folder: every
+stage from synthesis, the own checks, the target check and the whole
+``signoff run``, in 2 h 59 min. It ended in SIGNOFF PASS with 29 checks
+passed; the record check, which compares 21 figures with
+``runs/signoff.csv`` as this run wrote it, passed as well. Its outputs are
+byte-identical to this run's: the netlist, every stage's database from the
+floorplan to the final one, both timing views and the DEF; the SPEF files
+differ only in their ``*DATE`` line. The GDS files differ in bytes (a stream
+carries its write time) and were not compared shape by shape. Its ECO opened
+``_09723_`` in the first round and its reconnect session routed it, as here.
+The sign-off figures in the tables below (slack, slew, port skew, latency
+and skew, cells, area, wire length, power and IR drop) are the same in both
+runs.
+
 Verdict
 -------
 

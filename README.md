@@ -15,7 +15,10 @@ in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 The block is **signed off**: run signoff-ninth (record
 `runs/signoff-ninth.rst`, stage inputs of commit 39db76f) ended in SIGNOFF
 PASS with all 28 applicable checks passed, both modes at every corner, and
-`signoff/pending` is empty. Release 2.0 is its hand-off.
+`signoff/pending` is empty. Release 2.0 is its hand-off. `make signoff` from
+a fresh clone with an empty build folder (commit b3b5896, the same stage
+inputs) gave SIGNOFF PASS too, with byte-identical databases and netlist, in
+2 h 59 min at 8 threads.
 
 ## Targets and results
 
