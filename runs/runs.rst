@@ -440,3 +440,16 @@ something.
      - 6,915
      - 382, 121
      - 63.5, 10.6 (source less target latency in the final stage's report_clock_skew)
+   * - signoff-ninth, clean
+     - b3b5896 (stage inputs of 39db76f)
+     - ``make signoff`` from an empty build, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +9.2
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,339 (62,595 cells)
+     - signoff-ninth
+     - 6,915
+     - 382, 121
+     - 63.5, 10.6
