@@ -33,9 +33,9 @@ typical-only abstract and are estimates.
 | Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 20.3 ps at SS, 16.5 ps at TT, 14.6 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-ninth; tree estimate and distances from its tree and route stages (run signoff-eighth) |
 | Clock slew at TT | 60 ps | 30.8 ps | run signoff-ninth |
 | Data slew | 320 ps | 287.8 ps at SS, met at every corner | run signoff-ninth |
-| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-fifth |
-| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-fifth |
-| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload`, run rate-depth1..4, `make check-array` |
+| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-ninth |
+| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-ninth |
+| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload` (run signoff-ninth), runs rate-depth1..4, `make check-array` |
 | Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,595 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-ninth |
 | SLVT share | at most 25% | 4.00% | own check, run signoff-ninth |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
