@@ -198,15 +198,12 @@ $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef &: $(BUILD_DIR)/8_eco.stamp
 	ECO_ROUND=2 $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2.log flow/eco.tcl
 	$(call eco_round,_2)
 
-# FINAL DATABASE AND HAND-OFF VIEWS
-# The timing views are written one corner a session, so that neither takes the
-# other corner's delays.
+# FINAL DATABASE
 FINAL_INPUTS := flow/final.tcl flow/clock_report.tcl $(BUILD_DIR)/5_cts_arrivals.txt
 FINAL_FILES := $(addprefix $(BUILD_DIR)/,9_final.odb 9_final.def 9_final.v 9_final_physical.v 9_final.sdc 9_final.spef $(DESIGN).lef)
-TIMING_VIEWS := $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-final: $(FINAL_FILES) $(TIMING_VIEWS) $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.png
+final: $(FINAL_FILES) $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.png
 
 $(BUILD_DIR)/9_final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/8_eco.odb $(TECH_FILES) $(FINAL_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
@@ -214,16 +211,15 @@ $(BUILD_DIR)/9_final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
 $(FINAL_FILES) &: $(BUILD_DIR)/9_final.stamp
 	$(OPENROAD) flow/final.tcl
 
-$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef
-	VIEW_CORNER=$* $(OPENROAD_CMD) -log $(LOG_DIR)/9_view_$*.log flow/final.tcl
-
 # The DEF reader needs every cell's LEF to place flipped rows: without a cell's
 # size it puts an FS instance at the row's edge instead of its origin.
 STREAM_LEFS := $(abspath $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 
-$(BUILD_DIR)/9_final.lyt: $(TECH_DIR)/asap7.lyt
-	python3 -c 'import sys; text = open(sys.argv[1]).read(); extra = "".join("<lef-files>%s</lef-files>" % f for f in sys.argv[3:]); open(sys.argv[2], "w").write(text.replace("</lef-files>", "</lef-files>" + extra, 1))' \
-	  $< $@ $(STREAM_LEFS)
+# The derived technology names its LEF relative to the layout read, and the
+# DEF lies in another folder, so the stream's copy names every LEF in full.
+$(BUILD_DIR)/9_final.lyt: $(TECH_DIR)/asap7.lyt $(TECH_DIR)/asap7_tech_1x_201209.lef
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); lefs = "".join("<lef-files>%s</lef-files>" % f for f in sys.argv[3:]); open(sys.argv[2], "w").write(text.replace("<lef-files>asap7_tech_1x_201209.lef</lef-files>", lefs, 1))' \
+	  $< $@ $(abspath $(TECH_DIR)/asap7_tech_1x_201209.lef) $(STREAM_LEFS)
 
 # The fakeram has no layout in the kit and stays an empty cell, as in the stock flow.
 $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CELL_GDS)
@@ -370,11 +366,12 @@ sram-clocks: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/sram_clocks
 	$(OPENROAD_CMD) -log $(LOG_DIR)/sram_clocks.log flow/sram_clocks.tcl
 
 include flow/handoff.mk
+-include formal/formal.mk
 
 # SIGN-OFF
 # Every stage to the GDS and views, the whole sign-off run in both modes, and
 # the own checks on the final netlist and GDS.
 .PHONY: signoff
-signoff: final
+signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full

@@ -598,8 +598,14 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Hold repair is capped. Where it runs out of buffers (RSZ-0060) the stage goes
 # on, and the misses left are reported below and listed for sign-off.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 25} message]} {
-  puts "Hold repair stopped: $message"
+# The first pass buffers only where setup keeps 60 ps. Unbounded, it put two
+# hold buffers on the trunk of seq_mode[0], ahead of the fan-out to the lane
+# clock gates, whose clock pins lead the registers by 136 ps; a
+# rebuild then missed setup there by 4.3 ps. The second pass takes the rest.
+foreach setup_margin {60 0} {
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -max_buffer_percent 25} message]} {
+    puts "Hold repair stopped: $message"
+  }
 }
 
 detailed_placement

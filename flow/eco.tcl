@@ -85,9 +85,13 @@ puts "Drivers of nets over the slew limit on the extraction: [llength $slew_driv
 
 # ECO ROUND
 # Repairs start from the extracted parasitics; the nets that they change are
-# estimated from their global routes. Nothing is changed when slack, slew and
+# estimated from their global routes. Setup is repaired to 20 ps, so that a
+# rebuild whose tree or routes land a few picoseconds apart still meets it;
+# two rebuilds of one commit were seen 7.3 ps apart at the slow corner.
+# Nothing is changed when setup keeps that margin and hold, slew and
 # capacitance all pass.
-if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
+set setup_target 20.0
+if {$setup_slack < $setup_target || $hold_slack < 0.0 || $electrical > 0} {
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
   }
@@ -122,7 +126,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     puts "  $name: $master -> $stronger"
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $setup_target
 
   # Hold is repaired with 10 ps to spare, since the nets it changes are timed
   # on global-route estimates until they are routed. Buffers can land away from
@@ -130,8 +134,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # round that repair stopped with RSZ-0074 (no global route to all pins of a
   # net that the first round had added); there the hold buffers, at most a few
   # dozen, are left to the extraction's slew report and to sign-off.
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
-    puts "Hold repair stopped: $message"
+  # As in the tree stage, hold buffers go first where setup keeps its target.
+  foreach setup_margin [list $setup_target 0] {
+    if {[catch {repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 2} message]} {
+      puts "Hold repair stopped: $message"
+    }
   }
   if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10

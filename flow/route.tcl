@@ -58,6 +58,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 30 -repair_tns 100
+
+# As in the tree stage, hold buffers go first where setup keeps 60 ps.
+repair_timing -hold -hold_margin 10 -setup_margin 60
 repair_timing -hold -hold_margin 10
 
 # Hold buffers can land away from their driver, so slew is repaired once more.

@@ -20,6 +20,28 @@ sdc = ["constraints/smem_func.sdc"]
 name = "shift"
 sdc = ["constraints/smem_shift.sdc"]
 
+# COMMITTED VIEWS
+# The hand-off's text views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/smem/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/smem/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/smem/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built = "build/smem/handoff/*.pins"
+
+[[rebuilt]]
+committed = "views/tech.sha256"
+built = "build/smem/handoff/tech.sha256"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -199,11 +199,12 @@ def main():
     check_rcx(kit_rcx, rcx, top_level)
     write(os.path.join(output, RCX_RULES), rcx)
 
-    # KLayout reads a relative LEF path from the DEF's folder, so the LEF is
-    # named by its absolute path.
+    # KLayout reads a relative LEF path from the layout's folder. The LEF is
+    # named without a folder, so that the file holds no path of the build
+    # folder and a copy of the folder reads its own LEF beside the layout.
     kit_lyt = read(os.path.join(platform, KLAYOUT_TECH))
     base_path = os.path.abspath(os.path.join(platform, os.path.dirname(KLAYOUT_TECH))) + "/"
-    lyt = derive_lyt(kit_lyt, removed, os.path.abspath(lef_out), base_path)
+    lyt = derive_lyt(kit_lyt, removed, os.path.basename(lef_out), base_path)
     write(os.path.join(output, os.path.basename(KLAYOUT_TECH)), lyt)
 
     # CHECKS

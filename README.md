@@ -20,6 +20,14 @@ a fresh clone with an empty build folder (commit b3b5896, the same stage
 inputs) gave SIGNOFF PASS too, with byte-identical databases and netlist, in
 2 h 59 min at 8 threads.
 
+That verdict did not hold on another machine of the same kind (15 cores, an
+AMD EPYC processor). A clean `make signoff NUM_THREADS=8` of commit 6c6de7d
+there ended in SIGNOFF FAIL: setup at SS missed by 4.3 ps from `seq_mode[0]`
+to the enable of the lane-0 input clock gate (3 of 26,221 endpoints, -7.2 ps
+in all), and every other check passed. Its databases equal this machine's up
+to the placement and differ from the tree stage on. Release 2.0 is therefore
+signed off for this machine's build only.
+
 ## Targets and results
 
 Figures from sign-off are its own extraction and timing; SRAM paths rest on a
