@@ -192,11 +192,18 @@ Known weaknesses:
   the sorter issues a round every cycle until its pending set is empty, the
   stall keeps the next vector out until then, and the slot pipe to R2 never
   stalls, so one vector's rounds reach R2 back to back with no other vector's
-  round between them. A core reset clears the slot pipe and the sorter. A
-  property check of the whole block with the mutant beside the real buffer
-  (SymbiYosys, run outside the repository and not part of `make check`)
-  found no difference at a delivery for bit 0 of every lane and for all 128
-  bits of lane 0.
+  round between them. A core reset clears the slot pipe and the sorter.
+  `make formal-retbuf` proves this by k-induction (SymbiYosys, smtbmc with
+  Yices, depth 10) on the whole block at `RETURN_DEPTH` 3: the real buffer and
+  a copy with the mutant, fed with the same stashes, give the same word at
+  every delivery, for all 1,024 bits. The words written into the buffers and
+  the register block's gate force are left free, and 14 invariants of the
+  sorter and of the round at R2 are proven with it. `make
+  formal-retbuf-fault` shows the check failing on a copy whose entry 2 is
+  never written. The proof is of the RTL, not of the netlist, and is not
+  part of `make check` (record signoff-tenth). The same proof also passed,
+  in a scratch run, with entry 0's select stuck at 1 instead, so those
+  mutants would survive as well; the mutation run does not plant them.
 * The derived technology also removes V9 and the pad layer, which sit on M9.
   With V9 left directly over M7 the detailed router fails.
 * SRAM timing rests on the kit's typical-only abstract, so SRAM path figures
