@@ -87,7 +87,8 @@ of the 360 ps or 450 ps outside.
 
 With the minimum delays at 0 ps, the block changes its outputs no earlier than
 its mean clock arrival and expects its inputs to do the same. An array register
-clocked later than that arrival needs hold margin of its own.
+clocked later than that arrival needs hold margin of its own, which the chip
+checks against the early models (see Timing models).
 
 Every input, the clocks included, is timed with a ``BUFx2_ASAP7_75t_R`` driving
 it, and every output with a 4 fF load. The array's drivers must be at least as
@@ -280,8 +281,8 @@ GDS                 routed block, streamed with the derived KLayout technology,
                     SRAMs as empty cells
 Abstract LEF        outline, signal pins, M7 supply pins, M1 to M7 obstructed over
                     the die and cut open at each pin and strap
-Liberty, SS and FF  timing models written one corner per session, with ideal
-                    inputs, zero source latency and the typical SRAM view
+Liberty, SS and FF  an early and a late timing model at each corner, which
+                    bound the block's own port timing (see Timing models)
 Netlists            one without supplies or physical-only cells, one with both
 SPEF                the flow's extraction with the derived rules
 SDC                 modes ``func`` and ``shift``, written from the final database
@@ -290,22 +291,95 @@ Pin order           ``flow/pins/smem.pins`` and the script that writes it
 Derived technology  ``flow/tech/derive_tech.py`` and its outputs (technology LEF,
                     track and RC scripts, extraction rules, KLayout technology,
                     whose paths point into our build, so the script is run again)
-Liberty comparison  the models against full-block timing on the same SPEF
+Liberty comparison  every port of the models against the block's own timing on
+                    the same SPEF
 ==================  ===============================================================
 
-The Liberty models are written from the final database with ideal inputs and
-zero source latency, one corner a session. Compared with full-block timing on
-the same SPEF (``smem_lib_compare.txt`` in the folder), their setup and hold
-arcs equal the block's timing without derates at every sampled port, so the
-chip applies its own 5% derates on top. Clock-to-output has one table, taken
-from the latest path, so a chip hold check on an output is optimistic, by up
-to 143 ps at SS (``seq_stall``) and 80 ps at FF against the block's timing
-with derates (run signoff-ninth). The models have no recovery or
-removal arcs, so ``rst_n`` and ``reg_rst_n`` carry only a setup arc to the
-first synchronizer stage, and no arc relates ``clk`` to ``reg_clk``, which the
-chip must declare asynchronous. ``reg_wdata[31:3]`` have no arcs, because only the
-three bits of CTRL are writable. The ``scan_en`` arcs hold for shift timing
-only.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has an early and a late model of the block. Together they bound
+the block's port timing as signed off, with its 5% OCV on cells and nets, the
+SRAM's 10%, its extraction and its propagated tree, and with the drivers and
+loads of its constraints. At every output the early model gives the earliest
+arrival after the clock edge and the late model the latest. Both carry the
+same setup and hold arcs, which are the block's own requirement at each input
+with its derates. The chip reads them as minimum and maximum libraries of one
+corner:
+
+=======================  ======  ==============================================
+File                     Corner  Read for
+=======================  ======  ==============================================
+``smem_slow_late.lib``   SS      max delays and setup checks (``-max``)
+``smem_slow_early.lib``  SS      min delays and hold checks (``-min``)
+``smem_fast_late.lib``   FF      max delays and setup checks (``-max``)
+``smem_fast_early.lib``  FF      min delays and hold checks (``-min``)
+=======================  ======  ==============================================
+
+In OpenSTA this is ``read_liberty -corner ss -max smem_slow_late.lib`` and
+``read_liberty -corner ss -min smem_slow_early.lib``, and the same for FF. A
+hold check against the late model alone would see the latest output and miss
+a real violation.
+
+The chip puts no derate on the models, because they carry the block's own. A
+chip-wide ``set_timing_derate -cell_delay`` must therefore be set back to 1.0
+on each ``smem`` instance, or the block's variation is counted twice. Such a
+derate would not reach the setup and hold arcs in any case, and they need none.
+The arcs hold no clock uncertainty, so the chip adds its own to them as to any
+register of its own.
+
+The models start from ``write_timing_model``, which sets the derates aside and
+writes one clock-to-output table, from the latest path. Each arc is then moved
+until the model, timed by OpenSTA with the block's drivers and no derate,
+gives exactly the block's own figure at that port. That table over load
+follows the port's driver only, while the block's output also slows with the
+wire behind it. The early model is therefore fitted to the block at both ends
+of the chip's range of loads, 4 fF and none. The late model keeps the driver's
+slope, taken by 1.05, which is the shallower one, so it stays late below 4 fF.
+
+A chip driver stronger than a BUFx2 gives a faster slew at the pin, and the
+block's first stage then switches sooner than in the block's own timing. The
+models therefore carry a guard of 7 ps at SS and 3 ps at FF, taken off the
+earliest output and added to every setup and hold arc, which covers an ideal
+driver on every pin.
+
+``smem_lib_compare.txt`` sets every port against the block's own timing on the
+same extraction, at both corners, for rising and falling data, early and late,
+and for outputs with 4 fF and with no load. The hand-off check fails when a
+model figure is optimistic by more than 1 ps, that is, a smaller setup or
+hold, an earlier latest output or a later earliest output, or when a check of
+the block has no arc. Release 2.0 had one model per corner. Its single
+clock-to-output table made a chip hold check at an output optimistic (table,
+Output hold optimism of release 2.0), and its setup and hold arcs lacked the
+block's derates.
+
+``make handoff-wrapper`` times the case that the single model hid. In
+``tests/cases/integration`` an array register takes ``seq_stall`` on a clock
+that arrives later than the block's ``clk`` pin, late enough that the block's
+own hold check on that path misses. That check is the block's earliest
+arrival at the port, with its derates, its extraction and no load, against
+the register's required time. OpenSTA times the register against the early
+and late models and against the single model. The target fails unless the
+block's check and the models' check both miss and the models are no more than
+1 ps less pessimistic than the block.
+
+``rst_n`` and ``reg_rst_n`` need no recovery or removal arcs. Each drives only
+the data input of the first flip-flop of a two-flop synchronizer whose clear is
+tied low, and no flip-flop in the block has an asynchronous set or clear. The
+first stage samples the pin like any data, and a change close to the clock
+edge can leave it metastable for a while, which the second stage resolves. The
+only effect is that the change is seen one cycle earlier or later, and the
+reset behaviour above is already stated from the edge that first samples the
+new level. The constraints bound the path from each pin to its first stage at
+909 ps inside the block and check no hold on it. The models therefore give
+neither pin any arc, and the chip treats both as asynchronous inputs. It need
+only hold each reset low for the cycles stated under Clocks and resets.
+
+No arc relates ``clk`` to ``reg_clk``, which the chip must declare
+asynchronous. ``reg_wdata[31:3]`` have no arcs, because only the three bits of
+CTRL are writable. The ``scan_en`` arcs hold for shift timing only, and
+``scan_en`` has no hold arc to ``reg_clk``, which the constraints do not check
+either.
 
 Measured figures
 ----------------
@@ -333,4 +407,5 @@ Indexed rate, one block, one round      signoff-ninth   4.00 cycles per vector (
 Scan chain lengths                      signoff-ninth   seven of 1,780 flip-flops, one of 50
 Placed cells, cell area, utilization    signoff-ninth   62,595, 9,339 um2, 51.8%
 SLVT share                              signoff-ninth   4.00% (own check)
+Output hold optimism of release 2.0     signoff-ninth   143.3 / 80.3 ps at SS / FF (``seq_stall``)
 ======================================  ==============  ============================================

@@ -3,17 +3,18 @@
 # into one folder. After make signoff this only copies and derives.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
-TIMING_VIEWS := $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
+HANDOFF_CORNERS := slow fast
+TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner)_early.lib $(BUILD_DIR)/$(DESIGN)_$(corner)_late.lib)
 HANDOFF_SOURCES := $(FINAL_FILES) $(TIMING_VIEWS) $(BUILD_DIR)/9_final.gds
 HANDOFF_MODES := func shift
 HANDOFF_TECH := $(addprefix $(HANDOFF_DIR)/tech/,derive_tech.py $(notdir $(TECH_FILES)))
 HANDOFF_COMPARE := $(HANDOFF_DIR)/$(DESIGN)_lib_compare.txt
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v _physical.v .spef .pins) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .spef .pins) $(patsubst $(BUILD_DIR)/%,$(HANDOFF_DIR)/%,$(TIMING_VIEWS)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) $(HANDOFF_DIR)/make_pin_order.py $(HANDOFF_TECH)
 
-.PHONY: handoff handoff-lib-compare handoff-check handoff-check-fault
+.PHONY: handoff handoff-lib-compare handoff-check handoff-check-fault handoff-wrapper
 
-handoff: $(HANDOFF_SOURCES) $(HANDOFF_VIEWS) $(HANDOFF_COMPARE)
+handoff: $(HANDOFF_SOURCES) $(HANDOFF_VIEWS) $(HANDOFF_COMPARE) $(HANDOFF_WORK)/$(DESIGN)_raw_compare.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_COMPARE)) files in $(HANDOFF_DIR)"
 
 # COPIES
@@ -45,9 +46,56 @@ $(filter-out %/derive_tech.py,$(HANDOFF_TECH)): $(HANDOFF_DIR)/tech/%: $(TECH_DI
 	install -D -m 644 $< $@
 
 # TIMING VIEWS
-# One corner a session, so that neither view takes the other corner's delays.
-$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SDC) flow/handoff/timing_model.tcl
-	VIEW_CORNER=$* $(OPENROAD_CMD) -log $(LOG_DIR)/9_view_$*.log flow/handoff/timing_model.tcl
+# Early and late models for each corner, one corner a session, so that
+# neither takes the other corner's delays. write_timing_model gives the arcs
+# and their tables over load without derates and with one clock-to-output
+# table. Each arc is then moved until the model, timed in a harness with the
+# block's drivers, gives exactly the block's own figure at that port: the
+# earliest output with 4 fF and with no load in the early model, the latest
+# with 4 fF in the late one, and setup and hold in both.
+$(HANDOFF_WORK)/$(DESIGN)_%_raw.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SDC_FILES) \
+                                     flow/handoff/timing_model.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_CORNER=$* MODEL_RAW=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_write_model_$*.log flow/handoff/timing_model.tcl > /dev/null
+
+PORT_TIMING := flow/handoff/port_timing.tcl
+HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/,$(DESIGN)_$(corner)_raw.lib \
+  harness_$(corner).v block_$(corner).csv raw_$(corner).csv model_$(corner).csv))
+
+.SECONDARY: $(HANDOFF_FIGURES) $(TIMING_VIEWS)
+
+$(HANDOFF_WORK)/block_%.csv: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SDC_FILES) \
+                             flow/handoff/block_timing.tcl $(PORT_TIMING)
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_CORNER=$* PORT_FIGURES=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_block_$*.log flow/handoff/block_timing.tcl \
+	  > /dev/null
+
+$(HANDOFF_WORK)/harness_%.v: $(HANDOFF_WORK)/$(DESIGN)_%_raw.lib flow/handoff/model_harness.py flow/handoff/liberty.py
+	python3 flow/handoff/model_harness.py --lib $< --out $@
+
+# The models are timed in OpenSTA itself, as the chip will time them.
+STA_CMD = sta -no_init -no_splash -exit -threads $(NUM_THREADS)
+MODEL_TIMING = VIEW_CORNER=$(1) MODEL_EARLY=$(2) MODEL_LATE=$(3) MODEL_HARNESS=$(HANDOFF_WORK)/harness_$(1).v \
+  PORT_FIGURES=$(4) $(STA_CMD) flow/handoff/model_timing.tcl > $(LOG_DIR)/handoff_figures_$(basename $(notdir $(4))).log
+
+$(HANDOFF_WORK)/raw_%.csv: $(HANDOFF_WORK)/$(DESIGN)_%_raw.lib $(HANDOFF_WORK)/harness_%.v flow/handoff/model_timing.tcl \
+                           $(PORT_TIMING)
+	$(call MODEL_TIMING,$*,$<,$<,$@)
+
+# The block is timed with a BUFx2 on every input. A stronger chip driver
+# gives a faster slew at the pin, and the block's first stage then switches
+# sooner. An ideal driver on every pin moved the earliest output and setup by
+# up to 5.6 ps at SS and 1.2 ps at FF, and hold by 5.0 ps and 1.8 ps, on the
+# global-route database with estimated parasitics. The models take a guard
+# off the earliest output and add it to setup and hold.
+DRIVER_GUARD_slow := 7
+DRIVER_GUARD_fast := 3
+
+$(BUILD_DIR)/$(DESIGN)_%_early.lib $(BUILD_DIR)/$(DESIGN)_%_late.lib: $(HANDOFF_WORK)/$(DESIGN)_%_raw.lib \
+    $(HANDOFF_WORK)/block_%.csv $(HANDOFF_WORK)/raw_%.csv flow/handoff/bound_lib.py flow/handoff/liberty.py
+	python3 flow/handoff/bound_lib.py --corner $* --raw $< --block $(HANDOFF_WORK)/block_$*.csv \
+	  --raw-figures $(HANDOFF_WORK)/raw_$*.csv --early $(BUILD_DIR)/$(DESIGN)_$*_early.lib \
+	  --late $(BUILD_DIR)/$(DESIGN)_$*_late.lib --guard $(DRIVER_GUARD_$*)
 
 # ABSTRACT
 # write_abstract_lef -bloat_occupied_layers covers the pins with its
@@ -66,26 +114,53 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD_DIR)/9_final
 	@mkdir -p $(@D) $(LOG_DIR)
 	MODE_SDC=$< SDC_OUT=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_sdc_$*.log flow/handoff/mode_sdc.tcl > /dev/null
 
-# LIBERTY AGAINST THE BLOCK
-# The model is built from the view's constraints without their port delays and
-# derates. It has no recovery or removal arcs, so rst_n and reg_rst_n carry
-# only a setup arc to the first stage of their synchronizers. No arc relates
-# clk to reg_clk, which the chip must declare asynchronous. Clock-to-output is
-# one table from the latest path, so a chip hold check on an output sees that
-# arrival and not the earliest one. scan_en is left free in those constraints,
-# and its arcs to clk hold for shift timing only.
-handoff-lib-compare: $(HANDOFF_COMPARE)
+# MODELS AGAINST THE BLOCK
+# Every port at both corners, from the handed-off files. The same comparison
+# of the model that write_timing_model gives stays in the work folder.
+handoff-lib-compare: $(HANDOFF_COMPARE) $(HANDOFF_WORK)/$(DESIGN)_raw_compare.txt
 
-$(HANDOFF_WORK)/block_%.csv: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SDC_FILES) flow/handoff/block_timing.tcl
-	@mkdir -p $(@D) $(LOG_DIR)
-	VIEW_CORNER=$* BLOCK_FIGURES=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_block_$*.log flow/handoff/block_timing.tcl \
-	  > /dev/null
+$(HANDOFF_WORK)/model_%.csv: $(HANDOFF_DIR)/$(DESIGN)_%_early.lib $(HANDOFF_DIR)/$(DESIGN)_%_late.lib \
+                             $(HANDOFF_WORK)/harness_%.v flow/handoff/model_timing.tcl $(PORT_TIMING)
+	$(call MODEL_TIMING,$*,$<,$(word 2,$^),$@)
 
-$(HANDOFF_COMPARE): $(TIMING_VIEWS) $(HANDOFF_WORK)/block_slow.csv $(HANDOFF_WORK)/block_fast.csv flow/handoff/compare_lib.py
+COMPARE_LIB := flow/handoff/compare_lib.py flow/handoff/liberty.py
+COMPARE_CORNER = --corner $(1) $(HANDOFF_WORK)/block_$(1).csv $(2) $(3) $(4)
+
+$(HANDOFF_COMPARE): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/block_$(corner).csv \
+                      $(HANDOFF_WORK)/model_$(corner).csv) $(COMPARE_LIB)
 	@mkdir -p $(@D)
-	python3 flow/handoff/compare_lib.py \
-	  --lib slow $(BUILD_DIR)/$(DESIGN)_slow.lib --lib fast $(BUILD_DIR)/$(DESIGN)_fast.lib \
-	  --block slow $(HANDOFF_WORK)/block_slow.csv --block fast $(HANDOFF_WORK)/block_fast.csv --out $@
+	python3 flow/handoff/compare_lib.py --out $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call COMPARE_CORNER,$(corner),$(HANDOFF_WORK)/model_$(corner).csv,\
+	    $(HANDOFF_DIR)/$(DESIGN)_$(corner)_early.lib,$(HANDOFF_DIR)/$(DESIGN)_$(corner)_late.lib))
+
+$(HANDOFF_WORK)/$(DESIGN)_raw_compare.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/block_$(corner).csv \
+                                             $(HANDOFF_WORK)/raw_$(corner).csv) $(COMPARE_LIB)
+	python3 flow/handoff/compare_lib.py --out $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call COMPARE_CORNER,$(corner),$(HANDOFF_WORK)/raw_$(corner).csv,\
+	    $(HANDOFF_WORK)/$(DESIGN)_$(corner)_raw.lib,$(HANDOFF_WORK)/$(DESIGN)_$(corner)_raw.lib))
+
+# INTEGRATOR'S CASE
+# An array register takes seq_stall on a clock that reaches it later than the
+# block's clk pin, late enough that the block's own hold check on that path
+# misses. The early model must show the miss as the block's own timing does.
+# The single-table model is timed too, for comparison.
+WRAPPER_CASE := tests/cases/integration
+WRAPPER_TIMING = VIEW_CORNER=$(1) WRAPPER_VIEW=$(2) MODEL_EARLY=$(3) MODEL_LATE=$(4) \
+  WRAPPER_NETLIST=$(WRAPPER_CASE)/smem_wrapper.v WRAPPER_SDC=$(WRAPPER_CASE)/smem_wrapper_$(1).sdc WRAPPER_RESULT=$@.new \
+  $(STA_CMD) flow/handoff/wrapper_timing.tcl > $(LOG_DIR)/handoff_wrapper_$(1)_$(2).log
+
+handoff-wrapper: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/wrapper_$(corner).txt) flow/handoff/wrapper_check.py
+	python3 flow/handoff/wrapper_check.py \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/wrapper_$(corner).txt $(HANDOFF_WORK)/block_$(corner).csv)
+
+$(HANDOFF_WORK)/wrapper_%.txt: $(HANDOFF_DIR)/$(DESIGN)_%_early.lib $(HANDOFF_DIR)/$(DESIGN)_%_late.lib \
+                               $(HANDOFF_WORK)/$(DESIGN)_%_raw.lib $(HANDOFF_WORK)/block_%.csv \
+                               $(WRAPPER_CASE)/smem_wrapper.v $(WRAPPER_CASE)/smem_wrapper_%.sdc flow/handoff/wrapper_timing.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@.new
+	$(call WRAPPER_TIMING,$*,model,$(HANDOFF_DIR)/$(DESIGN)_$*_early.lib,$(HANDOFF_DIR)/$(DESIGN)_$*_late.lib)
+	$(call WRAPPER_TIMING,$*,raw,$(HANDOFF_WORK)/$(DESIGN)_$*_raw.lib,$(HANDOFF_WORK)/$(DESIGN)_$*_raw.lib)
+	mv $@.new $@
 
 # HAND-OFF CHECK
 HANDOFF_CHECK = python3 flow/checks/handoff_check.py --def $(BUILD_DIR)/9_final.def --pins flow/pins/$(DESIGN).pins \
@@ -95,15 +170,25 @@ handoff-check: handoff
 	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR)
 
 # A copy of the folder with a view removed, two pins swapped in its pin file,
-# a GDS with an M8 shape, and a LEF with one signal pin moved along the edge,
-# one on the wrong layer, a supply pin off M7, a gap in the M2 obstruction, a
-# wrong size and a line that is no LEF. The copy is hard-linked, so faults are
-# planted only by commands that write a new file.
+# a GDS with an M8 shape, a LEF with one signal pin moved along the edge, one
+# on the wrong layer, a supply pin off M7, a gap in the M2 obstruction, a
+# wrong size and a line that is no LEF, and an early SS model whose
+# clock-to-output is the latest one, as in a single-table model, compared
+# again. The copy is hard-linked, so faults are planted only by commands that
+# write a new file.
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+FAULT_MODEL := $(HANDOFF_FAULT)/$(DESIGN)
 
 handoff-check-fault: handoff
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_WORK) && cp -al $(HANDOFF_DIR) $(HANDOFF_FAULT)
-	rm $(HANDOFF_FAULT)/$(DESIGN)_fast.lib
+	rm $(HANDOFF_FAULT)/$(DESIGN)_fast_late.lib
+	rm $(HANDOFF_FAULT)/$(DESIGN)_slow_early.lib
+	sed -e 's/^library (smem_slow_late)/library (smem_slow_early)/' $(HANDOFF_DIR)/$(DESIGN)_slow_late.lib \
+	  > $(HANDOFF_FAULT)/$(DESIGN)_slow_early.lib
+	$(call MODEL_TIMING,slow,$(FAULT_MODEL)_slow_early.lib,$(FAULT_MODEL)_slow_late.lib,$(HANDOFF_WORK)/fault_model_slow.csv)
+	python3 flow/handoff/compare_lib.py --out $(HANDOFF_FAULT)/$(DESIGN)_lib_compare.txt \
+	  $(call COMPARE_CORNER,slow,$(HANDOFF_WORK)/fault_model_slow.csv,$(FAULT_MODEL)_slow_early.lib,$(FAULT_MODEL)_slow_late.lib) \
+	  $(call COMPARE_CORNER,fast,$(HANDOFF_WORK)/model_fast.csv,$(FAULT_MODEL)_fast_early.lib,$(FAULT_MODEL)_fast_late.lib)
 	sed -i -e 's/^pe_valid\[0\] /pe_swap /; s/^pe_store\[0\] /pe_valid[0] /; s/^pe_swap /pe_store[0] /' \
 	  $(HANDOFF_FAULT)/$(DESIGN).pins
 	klayout -b -r flow/checks/gds_layers.py -rd lyp=$(LAYER_PROPERTIES) -rd cases=$(HANDOFF_WORK)/gds > /dev/null
@@ -116,7 +201,10 @@ handoff-check-fault: handoff
 	  -e 's/^  CLASS BLOCK ;/&\n  WIDTH 12 ;/' $(HANDOFF_FAULT)/$(DESIGN).lef
 	$(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT) > $(HANDOFF_WORK)/fault.log; status=$$?; \
 	  cat $(HANDOFF_WORK)/fault.log; test $$status -ne 0
-	grep -q '^FAIL view/$(DESIGN)_fast.lib:' $(HANDOFF_WORK)/fault.log
+	grep -q '^FAIL view/$(DESIGN)_fast_late.lib:' $(HANDOFF_WORK)/fault.log
+	grep -q '^FAIL lib/bound/slow/out_min:' $(HANDOFF_WORK)/fault.log
+	grep -q '^pass lib/bound/slow/out_max:' $(HANDOFF_WORK)/fault.log
+	grep -q '^FAIL lib/compared/fast/late:' $(HANDOFF_WORK)/fault.log
 	grep -q '^FAIL pins/copy:' $(HANDOFF_WORK)/fault.log
 	grep -q '^FAIL lef/order/S:' $(HANDOFF_WORK)/fault.log
 	grep -q '^FAIL gds/layers/M8:' $(HANDOFF_WORK)/fault.log

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -15,8 +16,12 @@ REMOVED_LAYERS = ("M8", "M9", "V7", "V8")
 TECH_LEF = "tech/asap7_tech_1x_201209.lef"
 TECH_FILES = ("derive_tech.py", "asap7_tech_1x_201209.lef", "make_tracks.tcl", "setRC.tcl",
               "rcx_patterns.rules", "asap7.lyt")
-VIEWS = [f"{DESIGN}{suffix}" for suffix in (".gds", ".lef", "_slow.lib", "_fast.lib", ".v", "_physical.v", ".spef",
-                                            "_func.sdc", "_shift.sdc", ".pins", "_lib_compare.txt")]
+SIDES = ("early", "late")
+MODELS = [f"{DESIGN}_{corner}_{side}.lib" for corner in CORNERS for side in SIDES]
+BOUND_CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded")
+TOLERANCE = 1.0  # ps of optimism
+VIEWS = [f"{DESIGN}{suffix}" for suffix in (".gds", ".lef", ".v", "_physical.v", ".spef", "_func.sdc", "_shift.sdc",
+                                            ".pins", "_lib_compare.txt")] + MODELS
 VIEWS += ["make_pin_order.py"] + [f"tech/{name}" for name in TECH_FILES]
 
 
@@ -444,8 +449,8 @@ def check_gds(path, lyp):
 
 
 # OTHER VIEWS
-def check_liberty(folder, corner, pins):
-    text = read_text(os.path.join(folder, f"{DESIGN}_{corner}.lib"), f"lib/{corner}")
+def check_liberty(folder, model, pins):
+    text = read_text(os.path.join(folder, model), f"lib/{model}")
     if text is None:
         return
     library = re.search(r"^library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
@@ -453,9 +458,53 @@ def check_liberty(folder, corner, pins):
     named = set(re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)', text, re.M))
     missing = sorted({name for name, _, _ in pins or []} - named)
     arcs = len(re.findall(r"timing_type\s*:\s*(setup|hold)_rising", text))
-    verdict(library is not None and cell is not None and not missing and arcs > 0, f"lib/{corner}",
-            f"library {library and library.group(1)}, cell {DESIGN} {'found' if cell else 'missing'}, "
-            f"{arcs} setup and hold arcs, {len(missing)} listed pins missing {missing[:4]}")
+    expected = model.removesuffix(".lib")
+    verdict(library is not None and library.group(1) == expected and cell is not None and not missing and arcs > 0,
+            f"lib/{model}", f"library {library and library.group(1)} (expected {expected}), cell {DESIGN} "
+            f"{'found' if cell else 'missing'}, {arcs} setup and hold arcs, {len(missing)} listed pins missing "
+            f"{missing[:4]}")
+
+
+# The comparison of every port with the block's own timing. It must be that
+# of the models in the folder, so their digests are checked first.
+def check_bounds(folder):
+    path = os.path.join(folder, f"{DESIGN}_lib_compare.txt")
+    text = read_text(path, "lib/compare")
+    if text is None:
+        return
+    for model in MODELS:
+        corner, side = model.removesuffix(".lib").split("_")[1:]
+        recorded = re.search(rf"^Model {corner} {side}: {re.escape(model)} sha256 (\S+)$", text, re.M)
+        model_path = os.path.join(folder, model)
+        actual = "missing"
+        if os.path.isfile(model_path):
+            with open(model_path, "rb") as handle:
+                actual = hashlib.sha256(handle.read()).hexdigest()
+        same = actual != "missing" and recorded is not None and recorded.group(1) == actual
+        verdict(same, f"lib/compared/{corner}/{side}",
+                f"{model} {'is the file compared' if same else 'is not the file compared'} ({actual[:12]})")
+    section = re.search(r"^SUMMARY\n(.*?)\n\n", text, re.M | re.S)
+    lines = section.group(1).splitlines() if section else []
+    if not lines or lines[0].split() != ["corner", "check", "rows", "no_arc", "worst_optimism", "at"]:
+        verdict(False, "lib/compare", f"{path} has no summary table")
+        return
+    found = {}
+    for line in lines[1:]:
+        match = re.fullmatch(r"(\w+)\s+(\w+)\s+(\d+)\s+(\d+)\s+([-+]\d+\.\d+|-)\s+(.*)", line)
+        if not match:
+            verdict(False, "lib/compare", f"unparsed summary line: {line}")
+            continue
+        found[(match.group(1), match.group(2))] = match.groups()[2:]
+    for corner in CORNERS:
+        for check in BOUND_CHECKS:
+            if (corner, check) not in found:
+                verdict(False, f"lib/bound/{corner}/{check}", "not in the comparison")
+                continue
+            rows, no_arc, worst, where = found[(corner, check)]
+            ok = int(rows) > 0 and int(no_arc) == 0 and worst != "-" and float(worst) <= TOLERANCE
+            verdict(ok, f"lib/bound/{corner}/{check}",
+                    f"{rows} figures, {no_arc} without an arc, worst optimism {worst} ps at {where}"
+                    f" (limit {TOLERANCE:.1f} ps)")
 
 
 def check_netlists(folder):
@@ -526,8 +575,9 @@ def main():
         verdict(False, "lef/checks", "skipped, as the LEF, DEF, technology or pin file could not be read")
 
     check_gds(os.path.join(folder, f"{DESIGN}.gds"), args.lyp)
-    for corner in CORNERS:
-        check_liberty(folder, corner, pins)
+    for model in MODELS:
+        check_liberty(folder, model, pins)
+    check_bounds(folder)
     check_netlists(folder)
     check_spef(folder)
     check_sdc(folder)

@@ -1,121 +1,56 @@
 import argparse
-import bisect
 import csv
+import hashlib
+import os
 import re
 import sys
 
+from liberty import only_cell, pins, read_liberty
+
+ASYNCHRONOUS = ("rst_n", "reg_rst_n")
 CLOCKS = ("clk", "reg_clk")
 SUPPLIES = ("VDD", "VSS")
-FIGURES = {"setup": "setup", "hold": "hold", "out_max": "clock-to-output max", "out_min": "clock-to-output min"}
+CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded")
+NAMES = {"setup": "setup", "hold": "hold", "out_min": "clock-to-output min", "out_max": "clock-to-output max",
+         "out_min_unloaded": "clock-to-output min, no load", "out_max_unloaded": "clock-to-output max, no load"}
+TOLERANCE = 1.0  # ps
 
 
 def fail(message):
     sys.exit("compare_lib: " + message)
 
 
-# LIBERTY
-# The model is written by OpenSTA one statement a line. Any other line stops
-# the comparison rather than being skipped.
-GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
-SIMPLE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$')
-COMPLEX = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*;\s*$')
-
-
-class Group:
-    def __init__(self, kind, name):
-        self.kind = kind
-        self.name = name
-        self.attributes = {}
-        self.children = []
-
-    def groups(self, kind):
-        return [child for child in self.children if child.kind == kind]
-
-
-def read_liberty(path):
-    root = Group("file", path)
-    stack = [root]
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip():
+def read_figures(path):
+    figures = {}
+    ports = set()
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["corner", "port", "direction", "clock", "figure", "transition", "ps"]:
+            fail(f"{path} has the columns {reader.fieldnames}")
+        for record in reader:
+            ports.add(record["port"])
+            if record["figure"] == "none":
                 continue
-            match = GROUP.match(line)
-            if match:
-                group = Group(*match.groups())
-                stack[-1].children.append(group)
-                stack.append(group)
-                continue
-            if line.strip() == "}":
-                stack.pop()
-                if not stack:
-                    fail(f"{path}:{number}: unbalanced brace")
-                continue
-            match = COMPLEX.match(line) or SIMPLE.match(line)
-            if not match:
-                fail(f"{path}:{number}: unparsed line: {line.strip()}")
-            stack[-1].attributes[match.group(1)] = match.group(2).strip()
-    if len(stack) != 1:
-        fail(f"{path}: {len(stack) - 1} groups left open")
-    return root
+            key = (record["port"], record["clock"], record["figure"], record["transition"])
+            figures[key] = float(record["ps"])
+    if not figures:
+        fail(f"{path} holds no figures")
+    return figures, ports
 
 
-def numbers(text):
-    return [float(value) for value in text.replace('"', "").replace("\\", "").split(",") if value.strip()]
+# Positive optimism is a model figure on the side that hides a miss: a
+# smaller setup or hold, an earlier latest or a later earliest output.
+def optimism(figure, model, block):
+    return model - block if figure.startswith("out_min") else block - model
 
 
-def at_load(table, load):
-    values = numbers(table.attributes["values"])
-    if len(values) == 1:
-        return values[0]
-    index = numbers(table.attributes.get("index_1", ""))
-    if len(index) != len(values):
-        fail(f"table {table.kind} has {len(index)} indices and {len(values)} values")
-    i = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
-    x0, x1, y0, y1 = index[i - 1], index[i], values[i - 1], values[i]
-    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+def digest(path):
+    if not os.path.isfile(path):
+        return "missing"
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
 
 
-# Arcs by pin: {pin: {(figure, clock): [values]}}. Checks keep the worse of
-# rise and fall, as the block's worst path does; clock-to-output keeps both.
-def model_arcs(path, cell_name):
-    libraries = read_liberty(path).groups("library")
-    if len(libraries) != 1:
-        fail(f"{path} holds {len(libraries)} libraries")
-    units = (libraries[0].attributes.get("time_unit"), libraries[0].attributes.get("capacitive_load_unit"))
-    if units != ("1ps", "1,fF"):
-        fail(f"{path} is in {units}, expected ps and fF")
-    cells = [cell for cell in libraries[0].groups("cell") if cell.name == cell_name]
-    if len(cells) != 1:
-        fail(f"{path} has no cell {cell_name}")
-    pins = {}
-    for group in cells[0].children:
-        members = group.groups("pin") if group.kind == "bus" else [group] if group.kind == "pin" else []
-        for pin in members:
-            arcs = pins.setdefault(pin.name, {"direction": pin.attributes.get("direction"), "arcs": {}})["arcs"]
-            for timing in pin.groups("timing"):
-                kind = timing.attributes.get("timing_type", "combinational")
-                clock = timing.attributes.get("related_pin", "")
-                tables = {table.kind: table for table in timing.children}
-                arcs.setdefault((kind, clock), tables)
-    return pins
-
-
-def model_figure(pins, port, figure, clock, load):
-    arcs = pins[port]["arcs"]
-    if figure in ("setup", "hold"):
-        tables = arcs.get((f"{figure}_rising", clock))
-        if not tables:
-            return None
-        return max(numbers(tables[kind].attributes["values"])[0]
-                   for kind in ("rise_constraint", "fall_constraint") if kind in tables)
-    tables = arcs.get(("rising_edge", clock))
-    if not tables:
-        return None
-    delays = [at_load(tables[kind], load) for kind in ("cell_rise", "cell_fall") if kind in tables]
-    return max(delays) if figure == "out_max" else min(delays)
-
-
-# WHAT THE MODEL LEAVES OUT
 def port_list(names):
     buses = {}
     singles = []
@@ -134,81 +69,108 @@ def port_list(names):
             else:
                 runs.append([bit, bit])
         singles += [f"{bus}[{low}]" if low == high else f"{bus}[{low}:{high}]" for low, high in runs]
-    return " ".join(sorted(singles))
+    return " ".join(sorted(singles)) or "none"
 
 
-def scope(pins):
-    lines = []
-    kinds = sorted({kind for pin in pins.values() for kind, _ in pin["arcs"]})
-    lines.append("Arc types in the model: " + ", ".join(kinds) + ".")
+# WHAT THE MODEL HOLDS
+def scope(path):
+    _, cell = only_cell(read_liberty(path), path, "smem")
+    kinds = {}
+    bare = []
+    for pin in pins(cell):
+        found = {timing.attributes.get("timing_type") for timing in pin.groups("timing")}
+        for kind in found:
+            kinds.setdefault(kind, 0)
+            kinds[kind] += 1
+        if not found and pin.name not in CLOCKS + SUPPLIES:
+            bare.append(pin.name)
+    lines = ["Arc types (pins): " + ", ".join(f"{kind} ({count})" for kind, count in sorted(kinds.items())) + "."]
     if not any(kind.startswith(("recovery", "removal")) for kind in kinds):
         lines.append("There are no recovery or removal arcs.")
-    setup_only = sorted(name for name, pin in pins.items()
-                        if any(kind.startswith("setup") for kind, _ in pin["arcs"])
-                        and not any(kind.startswith("hold") for kind, _ in pin["arcs"]))
-    if setup_only:
-        lines.append("Inputs with a setup arc but no hold arc: " + port_list(setup_only) + ".")
-    bare = sorted(name for name, pin in pins.items() if not pin["arcs"] and name not in CLOCKS + SUPPLIES)
-    if bare:
-        lines.append(f"Ports without any arc ({len(bare)}): " + port_list(bare) + ".")
-    crossing = [name for name in CLOCKS if name in pins
-                and any(clock in CLOCKS and clock != name for _, clock in pins[name]["arcs"])]
-    if not crossing:
-        lines.append("No arc relates " + " and ".join(CLOCKS) + " to each other.")
+    lines.append(f"Pins without any arc ({len(bare)}): {port_list(bare)}.")
     return lines
-
-
-def text(value):
-    if value is None:
-        return "-"
-    return f"{0.0 if abs(value) < 0.05 else value:.1f}"
 
 
 # MAIN
 def main():
-    parser = argparse.ArgumentParser(description="Set the block's timing models against full-block STA.")
-    parser.add_argument("--lib", nargs=2, action="append", metavar=("CORNER", "LIB"), required=True)
-    parser.add_argument("--block", nargs=2, action="append", metavar=("CORNER", "CSV"), required=True)
-    parser.add_argument("--cell", default="smem")
+    parser = argparse.ArgumentParser(description="Set the block's models against its own port timing.")
+    parser.add_argument("--corner", nargs=5, action="append", required=True,
+                        metavar=("CORNER", "BLOCK_CSV", "MODEL_CSV", "EARLY_LIB", "LATE_LIB"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    models = {corner: model_arcs(path, args.cell) for corner, path in args.lib}
     rows = []
-    for corner, path in args.block:
-        if corner not in models:
-            fail(f"no model for the {corner} corner")
-        with open(path, newline="") as handle:
-            for record in csv.DictReader(handle):
-                port, figure = record["port"], record["figure"]
-                if port not in models[corner]:
-                    fail(f"{port} is not a pin of the {corner} model")
-                if figure == "none":
-                    rows.append([port, "no path in the block", "", corner, "", "", "", "", ""])
-                    continue
-                load = float(record["load_ff"]) if record["load_ff"] else 0.0
-                model = model_figure(models[corner], port, figure, record["clock"], load)
-                block = float(record["block_ps"])
-                plain = float(record["block_no_ocv_ps"]) if record["block_no_ocv_ps"] else None
-                rows.append([port, FIGURES[figure], record["clock"], corner, text(model), text(block), text(plain),
-                             text(None if model is None else model - block),
-                             text(None if model is None or plain is None else model - plain)])
-    if not rows:
-        fail("no block figures to compare")
+    summary = []
+    notes = []
+    for corner, block_path, model_path, early, late in args.corner:
+        block, block_ports = read_figures(block_path)
+        model, model_ports = read_figures(model_path)
+        if block_ports != model_ports:
+            fail(f"{corner}: the block and the model differ in ports, "
+                 f"{port_list(block_ports ^ model_ports)}")
+        worst = {check: None for check in CHECKS}
+        counts = {check: [0, 0] for check in CHECKS}
+        for key in sorted(set(block) | set(model)):
+            port, clock, figure, transition = key
+            block_value, model_value = block.get(key), model.get(key)
+            if figure not in CHECKS:
+                fail(f"{corner}: unknown figure {figure} of {port}")
+            if port in ASYNCHRONOUS:
+                rows.append([port, clock, NAMES[figure], transition, corner, model_value, block_value, None,
+                             "not bounded, see the notes"])
+                continue
+            if block_value is None:
+                rows.append([port, clock, NAMES[figure], transition, corner, model_value, None, None,
+                             "model only"])
+                continue
+            counts[figure][0] += 1
+            if model_value is None:
+                counts[figure][1] += 1
+                rows.append([port, clock, NAMES[figure], transition, corner, None, block_value, None, "no arc"])
+                continue
+            value = optimism(figure, model_value, block_value)
+            if worst[figure] is None or value > worst[figure][0]:
+                worst[figure] = (value, f"{port} {transition} {clock}")
+            rows.append([port, clock, NAMES[figure], transition, corner, model_value, block_value, value,
+                         "OPTIMISTIC" if value > TOLERANCE else ""])
+        for check in CHECKS:
+            value, where = worst[check] or (None, "-")
+            summary.append([corner, check, str(counts[check][0]), str(counts[check][1]),
+                            "-" if value is None else f"{value:+.3f}", where])
+        bare = sorted(block_ports - {key[0] for key in block})
+        notes.append(f"Ports with no figure in the block at {corner} ({len(bare)}): {port_list(bare)}.")
+        for side, path in (("early", early), ("late", late)):
+            notes.append(f"Model {corner} {side}: {os.path.basename(path)} sha256 {digest(path)}")
+            if os.path.isfile(path):
+                notes += [f"  {line}" for line in scope(path)]
 
-    header = ["port", "figure", "clock", "corner", "model", "block", "block_no_ocv", "diff", "diff_no_ocv"]
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    with open(args.out, "w") as handle:
-        handle.write("Timing model against full-block STA, in ps. diff is model minus block, and block_no_ocv\n")
-        handle.write("is the block without derates. Outputs are read at the load of the view's constraints,\n")
-        handle.write("and the model's one clock-to-output table serves both the max and the min row.\n\n")
-        for row in [header] + rows:
-            handle.write("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        for corner in models:
-            handle.write(f"\nModel at {corner}\n")
-            for line in scope(models[corner]):
-                handle.write(f"- {line}\n")
-    print(f"compare_lib: {len(rows)} rows written to {args.out}")
+    def table(header, body):
+        widths = [max(len(str(row[i])) for row in body + [header]) for i in range(len(header))]
+        return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+                for row in [header] + body]
+
+    def text(value):
+        return "-" if value is None else f"{value:.3f}"
+
+    lines = [
+        "Early and late models against the block's own port timing, in ps, on the same extraction. Both are",
+        "timed with the block's drivers and with 4 fF or no load at the outputs, the block with its derates",
+        "and the models with none.",
+        "Optimism is the amount by which a model figure would hide a miss, and any above",
+        f"{TOLERANCE:.1f} ps fails the hand-off check. The resets enter synchronizers and get no arc.",
+        "",
+        "SUMMARY",
+    ]
+    lines += table(["corner", "check", "rows", "no_arc", "worst_optimism", "at"], summary)
+    lines += ["", "NOTES"] + notes + ["", "ROWS"]
+    lines += table(["port", "clock", "figure", "transition", "corner", "model", "block", "optimism", "remark"],
+                   [row[:5] + [text(row[5]), text(row[6]), text(row[7]), row[8]] for row in rows])
+    temporary = args.out + ".new"
+    with open(temporary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(temporary, args.out)
+    for row in summary:
+        print("compare_lib: " + " ".join(row))
 
 
 if __name__ == "__main__":

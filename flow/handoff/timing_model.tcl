@@ -22,7 +22,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # The port driver would be counted into every arc of the model, so inputs
-# are taken as ideal; the integrator's own drivers are timed at the top.
+# are taken as ideal. This model sets derates aside and gives one
+# clock-to-output table, from the latest path, so it is only the starting
+# point of the early and late models.
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name smem_$corner -cell_name smem $build_dir/smem_$corner.lib
+write_timing_model -library_name smem_$corner -cell_name smem $::env(MODEL_RAW)
