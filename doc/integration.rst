@@ -251,19 +251,22 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off: run signoff-ninth ended in SIGNOFF PASS, and the
-sign-off pending list is empty.
+The block is signed off: run signoff-tenth ended in SIGNOFF PASS as release
+2.1, built from commit 2727ef8's stage inputs, and the sign-off pending list
+is empty.
 
 These known weaknesses stand (README, Known weaknesses):
 
 * One mutant of the return buffer survives, which no port-level sequence can
-  reach.
+  reach. A property check proves that no delivery reads the words it
+  corrupts.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
-* Clock arrivals estimated at the tree stage move by 33.6 ps across leaf nets
-  to the final database (record signoff-ninth).
+* Clock arrivals estimated at the tree stage move by 38.1 ps across leaf nets
+  to the final database (run signoff-tenth).
 * The registers that take several ``seq_mode`` bits and the two behind
-  ``seq_stall`` are not placed under their pins; the worst setup path at SS
-  (+3.0 ps, ``seq_stride[0]`` to ``stall_q_reg/D``) ends at one of them.
+  ``seq_stall`` are not placed under their pins. The worst setup path at SS
+  (+7.6 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
+  from the sequencer pins to the gate at the west end of the block.
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
   place. A later ECO on the database sees the technology's spacing only.
@@ -384,28 +387,29 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-ninth is the
-whole sign-off run, signed off, on the scripts of commit 39db76f. Rows marked
+Figures come from the run named in the second column. Run signoff-tenth is the
+release 2.1 sign-off run, signed off, on the stage inputs of commit 2727ef8. Rows marked
 derived are computed from the row above them.
 
 ======================================  ==============  ============================================
 Figure                                  Run             Value
 ======================================  ==============  ============================================
-Setup WNS, func SS / TT / FF            signoff-ninth   +3.0 / +110.8 / +163.9 ps
-Hold WNS, func SS / TT / FF             signoff-ninth   +22.2 / +15.0 / +9.2 ps
-Setup WNS, shift SS                     signoff-ninth   +426.4 ps
-Clock latency, clock skew (sign-off's)  signoff-ninth   382 ps at SS, 121 ps
-Port registers from the mean arrival    signoff-ninth   20.3 ps at SS (sign-off 45.5 ps, plan 30 ps)
-Clock slew at TT (limit 60 ps)          signoff-ninth   30.8 ps
-Data slew at SS (limit 320 ps)          signoff-ninth   287.8 ps
-Ports without a buffer                  signoff-ninth   none
-Workload power at TT, of which SRAMs    signoff-ninth   109.8 mW, 63.6 mW
+Setup WNS, func SS / TT / FF            signoff-tenth   +7.6 / +112.2 / +165.2 ps
+Hold WNS, func SS / TT / FF             signoff-tenth   +18.8 / +13.2 / +9.0 ps
+Setup WNS, shift SS                     signoff-tenth   +425.5 ps
+Mean register arrival (sign-off's)      signoff-tenth   381 ps at SS, 287 ps at TT, 235 ps at FF
+Port registers from the mean arrival    signoff-tenth   25.2 ps at SS (sign-off 45.5 ps, plan 30 ps)
+Clock slew at TT (limit 60 ps)          signoff-tenth   32.6 ps
+Data slew at SS (limit 320 ps)          signoff-tenth   294.3 ps
+Ports without a buffer                  signoff-tenth   none
+Workload power at TT, of which SRAMs    signoff-tenth   109.9 mW, 63.6 mW
 Supply current per rail at 0.7 V        derived         about 157 mA (from the power above)
-Static IR drop, worst rail              signoff-ninth   10.1 mV, 1.44%
-Chip share of the 3% limit              derived         10.9 mV, 1.56% (3% less the drop above)
-Indexed rate, one block, one round      signoff-ninth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-ninth   seven of 1,780 flip-flops, one of 50
-Placed cells, cell area, utilization    signoff-ninth   62,595, 9,339 um2, 51.8%
-SLVT share                              signoff-ninth   4.00% (own check)
+Static IR drop, worst rail              signoff-tenth   9.9 mV, 1.41%
+Chip share of the 3% limit              derived         11.1 mV, 1.59% (3% less the drop above)
+Indexed rate, one block, one round      signoff-tenth   4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-tenth   seven of 1,780 flip-flops, one of 50
+Placed cells, cell area, utilization    signoff-tenth   62,658, 9,343 um2, 51.9%
+SLVT share                              signoff-tenth   4.07% (own check)
 Output hold optimism of release 2.0     signoff-ninth   143.3 / 80.3 ps at SS / FF (``seq_stall``)
+Worst model optimism, release 2.1       signoff-tenth   0.0 ps (latest output); guard 7 / 3 ps elsewhere
 ======================================  ==============  ============================================

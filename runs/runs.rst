@@ -453,3 +453,29 @@ something.
      - 6,915
      - 382, 121
      - 63.5, 10.6
+   * - signoff-tenth (release 2.1)
+     - 2727ef8, 8 threads, empty build folder
+     - ``signoff run --release``, SIGNOFF PASS
+     - +7.6
+     - 0
+     - +9.0
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,343 (62,658 cells)
+     - signoff-tenth
+     - 6,987
+     - 381 (mean register arrival at SS), skew not taken
+     - 63.6, 11.4 (source less target latency in the final stage's report_clock_skew)
+   * - signoff-tenth, 6 threads
+     - 2727ef8, 6 threads, empty build folder
+     - ``make signoff``, SIGNOFF FAIL on rebuilt alone
+     - +9.2
+     - 0
+     - +8.9
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,325 (62,480 cells)
+     - signoff-tenth
+     - 6,896
+     - 381 (mean register arrival at SS), skew not taken
+     - not taken

@@ -10,23 +10,34 @@ through a mirrored second omega network. A four-phase register port on its own
 clock gives configuration and conflict counters. The block is implemented flat
 in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
-![Routed layout](runs/signoff-ninth/final.png)
+![Routed layout](runs/signoff-tenth/final.png)
 
-The block is **signed off**: run signoff-ninth (record
-`runs/signoff-ninth.rst`, stage inputs of commit 39db76f) ended in SIGNOFF
-PASS with all 28 applicable checks passed, both modes at every corner, and
-`signoff/pending` is empty. Release 2.0 is its hand-off. `make signoff` from
-a fresh clone with an empty build folder (commit b3b5896, the same stage
-inputs) gave SIGNOFF PASS too, with byte-identical databases and netlist, in
-2 h 59 min at 8 threads.
+The block is **signed off** as release 2.1: run signoff-tenth (record
+`runs/signoff-tenth.rst`, stage inputs of commit 2727ef8) ended in SIGNOFF
+PASS under `signoff run --release`, with 30 checks passed, both modes at
+every corner, the committed views equal to the ones built, and
+`signoff/pending` empty. It is a clean build from an empty build folder at 8
+threads, the thread count that the release keeps. A second clean build, side by
+side at 6 threads, passed every check but rebuilt: its own views differ from
+the committed ones, which are the 8-thread build's, because the builds differ
+from the tree stage on. Its worst setup at SS is +9.2 ps on the same path, 1.6
+ps from the release's.
 
-That verdict did not hold on another machine of the same kind (15 cores, an
+Setup at SS keeps +7.6 ps, short of the 15 ps aimed at. The worst path is
+`seq_mode[1]` to the lane-0 input clock gate's enable. The flow's own final
+report read +24.8 ps on it, because every flow session reads the constraints
+before its parasitics, so the port budgets' reference register is picked on
+a timing without them, and its arrival with them lies 18 ps before the one
+that sign-off picks (408.8 ps). The ECO therefore repaired input paths 18 ps
+short of its 20 ps target (Status, Open).
+
+Release 2.0 did not hold on another machine of the same kind (15 cores, an
 AMD EPYC processor). A clean `make signoff NUM_THREADS=8` of commit 6c6de7d
 there ended in SIGNOFF FAIL: setup at SS missed by 4.3 ps from `seq_mode[0]`
-to the enable of the lane-0 input clock gate (3 of 26,221 endpoints, -7.2 ps
-in all), and every other check passed. Its databases equal this machine's up
-to the placement and differ from the tree stage on. Release 2.0 is therefore
-signed off for this machine's build only.
+to the enable of the lane-0 input clock gate, behind two hold buffers on the
+port's trunk. Release 2.1 keeps hold buffers off such trunks. Its builds are
+byte-identical to that machine's up to the placement, and the tree stage
+differs between builds on one machine too (Known weaknesses).
 
 ## Targets and results
 
@@ -35,42 +46,62 @@ typical-only abstract and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +3.0 ps at SS, +110.8 ps at TT, +163.9 ps at FF | run signoff-ninth |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +22.2 ps SS, +15.0 ps TT, +9.2 ps FF | run signoff-ninth |
-| Scan shift at 100 MHz | setup and hold met | setup +426.4 ps at SS; hold as above | run signoff-ninth |
-| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 20.3 ps at SS, 16.5 ps at TT, 14.6 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps; 18.0 ps on the tree stage's estimate; every single-port register within 9.6 um of its pin | run signoff-ninth; tree estimate and distances from its tree and route stages (run signoff-eighth) |
-| Clock slew at TT | 60 ps | 30.8 ps | run signoff-ninth |
-| Data slew | 320 ps | 287.8 ps at SS, met at every corner | run signoff-ninth |
-| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-ninth |
-| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-ninth |
-| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload` (run signoff-ninth), runs rate-depth1..4, `make check-array` |
-| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,595 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-ninth |
-| SLVT share | at most 25% | 4.00% | own check, run signoff-ninth |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +7.6 ps at SS, +112.2 ps at TT, +165.2 ps at FF | run signoff-tenth |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +18.8 ps SS, +13.2 ps TT, +9.0 ps FF | run signoff-tenth |
+| Scan shift at 100 MHz | setup and hold met | setup +425.5 ps at SS; hold as above | run signoff-tenth |
+| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 25.2 ps at SS, 20.5 ps at TT, 17.6 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps | run signoff-tenth |
+| Clock slew at TT | 60 ps | 32.6 ps | run signoff-tenth |
+| Data slew | 320 ps | 294.3 ps at SS, met at every corner | run signoff-tenth |
+| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-tenth |
+| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-tenth |
+| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload` (run signoff-tenth), runs rate-depth1..4, `make check-array` |
+| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,658 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-tenth |
+| SLVT share | at most 25% | 4.07% | own check, run signoff-tenth |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
-| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-ninth, CI |
-| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-ninth |
-| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.44% (10.1 mV) | run signoff-ninth |
-| DRC, LVS | no error class beyond a stock block's | drc and lvs pass | run signoff-ninth |
-| Power (workload, TT) | | 109.8 mW, of which SRAMs 63.6 mW | run signoff-ninth |
-| Clock tree (clk) | | 382 ps insertion, 121 ps skew at SS | run signoff-ninth |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-tenth, CI |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-tenth |
+| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.41% (9.9 mV) | run signoff-tenth |
+| DRC, LVS | no error class beyond a stock block's | drc and lvs pass | run signoff-tenth |
+| Power (workload, TT) | | 109.9 mW, of which SRAMs 63.6 mW | run signoff-tenth |
+| Clock tree (clk) | | 381 ps mean register arrival at SS | run signoff-tenth |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the signed-off hand-off of run signoff-ninth. `make handoff`
-collects into `build/smem/handoff` the GDS, the abstract LEF (M1 to M7
-obstructed over the die, cut open at the signal pins and at the M7 supply
-straps), Liberty models at SS and FF with their comparison against
-full-block timing, the netlists with and without supplies, the SPEF, an SDC
-for each mode written from the final database, the pin order, and the
-derived-technology script with its outputs. `make handoff-check` checks that
-folder and `make handoff-check-fault` shows the check failing on planted
-faults; both ran on run signoff-ninth's folder (record signoff-ninth).
-Integration is described in `doc/integration.rst`, whose measured figures
-come from run signoff-ninth. The folder is built, not committed: `make
-handoff` at commit 39db76f or later (no stage input changed since) rebuilds
-it. Release 1.0 was the hand-off of run signoff-fifth, not signed off.
+Release 2.1 is the signed-off hand-off of run signoff-tenth, built from
+commit 2727ef8's stage inputs; commit 40e98b1 or later rebuilds it until a
+stage input changes. `make handoff` collects into `build/smem/handoff` the
+GDS, the abstract LEF (M1 to M7 obstructed over the die, cut open at the
+signal pins and at the M7 supply straps), early and late Liberty models at SS
+and FF with their comparison against the block's own timing at every port,
+the netlists with and without supplies, the SPEF, an SDC for each mode
+written from the final database, the pin order, and the derived-technology
+script with its outputs. The text views (LEF, models, SDC, pin order and the
+derived technology's digests) are committed in `views/`, and sign-off's
+rebuilt check compares them with each new build. The derived technology
+itself is nearly the kit's own files, so only its digests are committed.
+`make handoff-check` passed 76 items, `make handoff-check-fault` failed on
+every planted fault, and `make handoff-wrapper` shows a chip hold miss at
+`seq_stall` that the models see and release 2.0's single-table model hid
+(record signoff-tenth). Integration is described in `doc/integration.rst`,
+whose measured figures come from run signoff-tenth.
+
+The models bound the block: at every port, both corners and both
+transitions, none is optimistic (worst 0.0 ps on the latest output; setup,
+hold and the earliest output carry a guard of 7 ps at SS and 3 ps at FF).
+Release 2.0's kind of model was optimistic by up to 178.2 ps (setup of
+`scan_en`) and 146.7 ps (earliest output of `seq_stall`) at SS on the same
+extraction.
+
+The derived KLayout technology names its LEF without a folder, so the stage
+stamps hold no path of the build folder. The release build, moved with its
+checkout to folders of other names, ran `make final` in 8 s with nothing
+rerun.
+
+Release 2.0 was the hand-off of run signoff-ninth (stage inputs of commit
+39db76f); commit 6c6de7d builds it. Release 1.0 was the hand-off of run
+signoff-fifth, not signed off.
 
 ## Status
 
@@ -101,20 +132,46 @@ Closed:
   arrival, global routing with layers assigned by resistance, detailed
   routing, an ECO stage of two rounds on the routed database, routed in
   place and checked for open nets after each round, GDS and hand-off views.
-* Sign-off: SIGNOFF PASS in run signoff-ninth (stage inputs of commit
-  39db76f), all 28 applicable checks, both modes at every corner;
+* Sign-off: SIGNOFF PASS under `--release` in run signoff-tenth (stage
+  inputs of commit 2727ef8), 30 checks, both modes at every corner;
   `signoff/pending` is empty.
+* Return-buffer property in the repository: `make formal-retbuf` (a
+  k-induction proof, record signoff-tenth) and `make formal-retbuf-fault`.
 * Data slew and port buffers, which missed in run signoff-second, pass since
   run signoff-fourth. Hold passed at every corner in runs signoff-fourth and
   signoff-fifth, missed at FF in run signoff-sixth, and passes again in runs
-  signoff-seventh (+8.8 ps), signoff-eighth (+8.7 ps) and signoff-ninth
-  (+9.2 ps).
+  signoff-seventh (+8.8 ps), signoff-eighth (+8.7 ps), signoff-ninth
+  (+9.2 ps) and signoff-tenth (+9.0 ps).
 * Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
   design against its constraints, macros and supplies; floorplan and scan
   targets; scan flush through every chain; four-state run; Vt mix; GDS layers;
   and the hand-off folder (`runs/signoff-fifth.rst`).
 
-Open: nothing in `signoff/pending`. The known weaknesses below stand.
+Open: nothing in `signoff/pending`. The known weaknesses below stand, and
+so do these items of release 2.1:
+
+* Setup margin at SS: +7.6 ps against the 15 ps aimed at, after one attempt
+  (hold buffers off shared trunks and an ECO target of 20 ps). The next is
+  found but not taken through a build: the tree, global-route, detailed-route,
+  ECO and final sessions read the constraints before their parasitics, so
+  the sequencer and PE budgets count from a register picked without them,
+  18 ps before sign-off's. Reading the parasitics first, as sign-off does,
+  would let the ECO repair those paths to its target.
+* The same verdict from every clean build: the tree stage's database differs
+  between processes with the same inputs, on one machine and across machines
+  (record signoff-tenth). The flow passes the same files, settings and
+  thread count, so this is the tool's. With the committed views checked by
+rebuilt, only the build that wrote them can pass sign-off: the 6-thread build
+of run signoff-tenth failed that check alone.
+
+Closed in run signoff-tenth (record `runs/signoff-tenth.rst`): setup at SS
+on the sequencer paths. The hold repair put two buffers (55 ps) on the trunk
+of `seq_mode[0]`, ahead of the fan-out to the lane clock gates, for registers
+behind the same decode whose clocks are late; a clean build on another
+machine then missed by 4.3 ps. Hold repair now first buffers only where setup
+keeps 60 ps, at the tree stage and at global route, and the ECO repairs setup
+to 20 ps (commit 2727ef8). On the tree stage's estimate `seq_mode[0]` to
+`stall_q_reg/D` went from +9.6 to +57.6 ps.
 
 Closed in run signoff-ninth (record `runs/signoff-ninth.rst`): the open net
 of run signoff-eighth, which failed routing, lvs and parasitics. The ECO now
@@ -234,6 +291,25 @@ Known weaknesses:
   link opened in the same way, which the mending does not explain. The
   connectivity check and the reconnect sessions catch such nets; should three
   sessions not connect them, the stage fails.
+* The tree stage's database differs between processes with the same inputs.
+  At commit 6c6de7d a repeat here equalled the first build, while a clone at a
+  longer path and the other machine's build differed; at commit 2727ef8 an
+  8-thread trial and the 6-thread build equalled each other and the 8-thread
+  build did not. The logs part in the hold repair, which found 1,707 or
+  1,709 hold misses after an identical setup repair. Synthesis, floorplan,
+  power grid and placement were byte-identical everywhere (record
+  signoff-tenth). A full timing update ahead of the hold repair was not
+  tried.
+* Every flow session reads the constraints before its parasitics, so the
+  port budgets count from a register picked on a timing without them. In run
+  signoff-tenth that register's arrival lay 18 ps before sign-off's choice,
+  and the flow read input paths 18 ps better and output paths 18 ps worse
+  than sign-off does.
+* The timing models' output slew tables and insertion-delay arcs are those of
+  `write_timing_model` and are not bounded by the comparison. The guard for
+  a chip driver stronger than a BUFx2 (7 ps at SS, 3 ps at FF) was sized on a
+  global-route database with estimated parasitics, not measured again on the
+  release.
 * The ECO estimates the nets it changes from global routes, which can be off
   by 16 ps of hold on one link and by 90 ps of slew on a 42 um net (record
   signoff-seventh). Its second round and the extracted-slew sizing repair on
