@@ -163,7 +163,7 @@ $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef &: $(BUILD_DIR)/7_route.stamp
 	$(OPENROAD) flow/droute.tcl
 
 # ECO
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/vt_recover.tcl
 
 eco: $(BUILD_DIR)/8_eco.odb
 
@@ -175,7 +175,8 @@ $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
 # is the whole design routed again from its global routes. Nets that the
 # connectivity check then finds open are routed again in sessions of their own,
 # at most three, and the stage fails if any is still open. The second round
-# repairs on the first round's extraction.
+# repairs on the first round's extraction. Then cells whose paths keep ample
+# setup slack go to RVT, which changes no placement or wire.
 define eco_round
 	ECO_ROUTE=incremental $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco$(1)_route.log flow/eco_route.tcl || \
 	  ECO_ROUTE=retry ECO_FAILED_LOG=$(LOG_DIR)/8_eco$(1)_route.log \
@@ -197,11 +198,12 @@ $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef &: $(BUILD_DIR)/8_eco.stamp
 	mv $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/8_eco_1.spef
 	ECO_ROUND=2 $(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_2.log flow/eco.tcl
 	$(call eco_round,_2)
+	$(OPENROAD_CMD) -log $(LOG_DIR)/8_eco_vt.log flow/vt_recover.tcl
 
 # FINAL DATABASE
 FINAL_INPUTS := flow/final.tcl flow/clock_report.tcl $(BUILD_DIR)/5_cts_arrivals.txt
 FINAL_FILES := $(addprefix $(BUILD_DIR)/,9_final.odb 9_final.def 9_final.v 9_final_physical.v 9_final.sdc 9_final.spef $(DESIGN).lef)
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 final: $(FINAL_FILES) $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.png
 
@@ -375,3 +377,16 @@ include flow/handoff.mk
 signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
+
+# POWER AND AREA BY CLASS
+# Sign-off's instance table at TT, split into the clock network, registers,
+# SRAMs, hold, port and repair buffers and logic. The registers' clock-pin
+# share comes from a run of its own with only the clock nets toggling.
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+
+.PHONY: power-breakdown
+power-breakdown: $(BUILD_DIR)/9_final.odb
+	SIGNOFF_RUN=$(POWER_RUN) CHECK_DB=$(BUILD_DIR)/9_final.odb CLOCK_PIN_POWER=$(CHECK_DIR)/clock_pins.tsv \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/clock_pin_power.log flow/checks/clock_pin_power.tcl > /dev/null
+	python3 flow/checks/power_breakdown.py --run $(POWER_RUN) --clock-pins $(CHECK_DIR)/clock_pins.tsv \
+	  --csv $(CHECK_DIR)/power_breakdown.csv

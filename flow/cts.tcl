@@ -28,7 +28,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG*
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set flow_dir [file dirname [file normalize [info script]]]
+set flow_dir [file dirname [info script]]
 
 # PORT BUFFERS
 # Every data, reset and scan port meets one buffer at its pin, so the block
@@ -82,10 +82,12 @@ foreach entry $sram_gates {
 # Clustered by capacitance alone, a leaf of the lane-1 address stage spanned
 # 44 um, and its far register's clock pin reached 68.9 ps at TT once routed
 # (60 ps allowed). Leaves are held to 30 um and 24 registers.
+# Without dummy loads: the builder placed 1,051 of them (149 um2, 0.9 mW at
+# TT), and the branches are balanced below by delay at their inputs instead.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 
@@ -158,8 +160,9 @@ proc centroid {points} {
 
 # Where no gap is wider than 5 um and twice the mean gap, the group is cut in
 # half.
-proc cut_groups {points limit} {
-  if {[llength $points] < 2 || [register_span $points] <= $limit} {
+proc cut_groups {points limit {max_count 0}} {
+  if {[llength $points] < 2 || ([register_span $points] <= $limit
+      && ($max_count == 0 || [llength $points] <= $max_count))} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 1}]
@@ -177,7 +180,8 @@ proc cut_groups {points limit} {
       set cut $i
     }
   }
-  return [concat [cut_groups [lrange $sorted 0 $cut] $limit] [cut_groups [lrange $sorted $cut+1 end] $limit]]
+  return [concat [cut_groups [lrange $sorted 0 $cut] $limit $max_count] \
+                [cut_groups [lrange $sorted $cut+1 end] $limit $max_count]]
 }
 
 set leaf_span [expr {30.0 * $dbu}]
@@ -228,6 +232,92 @@ foreach leaf $long_leaves {
     [expr {[register_span $points] / double($dbu)}] [llength $groups]]
 }
 puts "Long leaves split: [llength $long_leaves], leaf buffers added: $copies"
+
+# GATED BRANCHES
+# The builder gives each clock gate's 128 to 137 registers, which lie within
+# about 30 um, an H-tree of four levels that ends in leaves of eight: 1,282 of
+# its 1,830 BUFx12 drove fewer than 12 registers, and the tree drew 12 mW at TT.
+# Below each gate the tree is rebuilt as one level: the registers are cut into
+# groups of at most 24 within 25 um, each group gets a BUFx4 at its centroid,
+# and the gate is sized for the number of groups.
+proc gated_subtree {net} {
+  set registers {}
+  set buffers {}
+  set nets {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach member $frontier {
+      foreach iterm [$member getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          lappend registers $iterm
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+          lappend buffers $inst
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+            lappend next [$output getNet]
+          }
+        } else {
+          return {}
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $registers $buffers $nets]
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set gate_sizes {3 ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 9 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
+set gated_leaves 0
+set removed_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  # A branch with a load other than buffers and registers keeps its tree.
+  lassign [gated_subtree $gated_net] registers buffers nets
+  if {![llength $buffers] || ![llength $registers]} continue
+  set points {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+    $iterm disconnect
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  incr removed_buffers [llength $buffers]
+  set groups [cut_groups $points $group_span 24]
+  foreach group $groups {
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_gated_$gated_leaves]
+    set leaf_net [odb::dbNet_create $block clknet_gated_$gated_leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach point $group {
+      [lindex $point 0] connect $leaf_net
+    }
+    lassign [centroid $group] centre_x centre_y
+    $leaf setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $leaf setPlacementStatus PLACED
+    incr gated_leaves
+  }
+  foreach {limit master} $gate_sizes {
+    if {[llength $groups] <= $limit} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
+  }
+}
+puts "Gated branches rebuilt: $removed_buffers buffers removed, $gated_leaves leaf buffers placed"
 
 # LONG CLOCK WIRES
 # One builder net drove ten branch points across 100 um. Global route took
@@ -602,11 +692,16 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # hold buffers on the trunk of seq_mode[0], ahead of the fan-out to the lane
 # clock gates, whose clock pins lead the registers by 136 ps; a
 # rebuild then missed setup there by 4.3 ps. The second pass takes the rest.
+# The kit's delay cells (HB1xp67 to HB4xp67) are freed for hold repair only.
+# HB4xp67 gives 28.5 ps at FF for 0.102 um2, where BUFx2 gives 11 ps for
+# 0.073 um2, and the resizer picks the best delay per area.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 foreach setup_margin {60 0} {
   if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -max_buffer_percent 25} message]} {
     puts "Hold repair stopped: $message"
   }
 }
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 detailed_placement
 check_placement -verbose

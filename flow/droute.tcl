@@ -17,9 +17,6 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 read_db $build_dir/6_groute.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # FILL
@@ -50,6 +47,9 @@ extract_parasitics -ext_model_file $tech_dir/rcx_patterns.rules
 write_spef $build_dir/7_route.spef
 read_spef -corner slow $build_dir/7_route.spef
 read_spef -corner fast $build_dir/7_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min

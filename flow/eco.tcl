@@ -25,14 +25,19 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [expr {$round == 1 ? "7_route" : "8_eco_1"}]
 puts "ECO round $round from $input"
 read_db $build_dir/$input.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # Nets that the ECO changes get estimates; the rest keep the extracted values.
 source $tech_dir/setRC.tcl
 read_spef -corner slow $build_dir/$input.spef
 read_spef -corner fast $build_dir/$input.spef
+
+# The constraints follow the parasitics, because the port budgets count from
+# the register nearest the mean clock arrival at the time they are read. Read
+# before them, they took one 18 ps earlier than sign-off's, and the ECO
+# repaired input paths 18 ps short of its target.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
 
@@ -135,11 +140,13 @@ if {$setup_slack < $setup_target || $hold_slack < 0.0 || $electrical > 0} {
   # net that the first round had added); there the hold buffers, at most a few
   # dozen, are left to the extraction's slew report and to sign-off.
   # As in the tree stage, hold buffers go first where setup keeps its target.
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   foreach setup_margin [list $setup_target 0] {
     if {[catch {repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 2} message]} {
       puts "Hold repair stopped: $message"
     }
   }
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10
   }

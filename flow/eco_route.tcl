@@ -23,9 +23,6 @@ if {$::env(ECO_ROUTE) eq "reconnect"} {
 } else {
   read_db $build_dir/8_eco_placed.odb
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -344,6 +341,9 @@ extract_parasitics -ext_model_file $tech_dir/rcx_patterns.rules
 write_spef $build_dir/8_eco.spef
 read_spef -corner slow $build_dir/8_eco.spef
 read_spef -corner fast $build_dir/8_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -6,20 +6,16 @@ set_thread_count $::env(NUM_THREADS)
 # CORNERS
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
     }
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 }
 
 read_db $build_dir/8_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 global_connect
 
@@ -27,7 +23,6 @@ global_connect
 # All of these are written before extraction, which drops the router's patches.
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
-write_sdc $build_dir/9_final.sdc
 
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -48,6 +43,10 @@ extract_parasitics -ext_model_file $tech_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
 read_spef -corner slow $build_dir/9_final.spef
 read_spef -corner fast $build_dir/9_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+write_sdc $build_dir/9_final.sdc
 
 # REPORTS
 report_design_area
@@ -56,7 +55,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-source [file dirname [file normalize [info script]]]/clock_report.tcl
+source [file dirname [info script]]/clock_report.tcl
 report_clock_figures
 report_clock_drift $build_dir/5_cts_arrivals.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

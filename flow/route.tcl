@@ -17,13 +17,17 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 read_db $build_dir/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 source $tech_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The constraints follow the parasitics, because the port budgets count from
+# the register nearest the mean clock arrival at the time they are read.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_SRAM DFFHQx4* DFFLQ* ICG* SDF*}
 
 # GLOBAL ROUTE
@@ -42,7 +46,7 @@ global_route -congestion_iterations 50 -verbose -resistance_aware \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-source [file dirname [file normalize [info script]]]/clock_report.tcl
+source [file dirname [info script]]/clock_report.tcl
 report_clock_drift $build_dir/5_cts_arrivals.txt
 
 # REPAIR ON ROUTED PARASITICS
@@ -60,8 +64,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 30 -repair_tns 100
 
 # As in the tree stage, hold buffers go first where setup keeps 60 ps.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -setup_margin 60
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 # Hold buffers can land away from their driver, so slew is repaired once more.
 repair_design -slew_margin 25 -cap_margin 20

@@ -96,3 +96,14 @@ max = 5
 figure = "die_area_um2"
 min = 41887
 max = 41888
+
+# POWER AND AREA
+# Release 2.1 drew 109.9 mW on the workload at TT, 63.6 mW of it in the SRAMs; the bound cuts the logic's share by a tenth
+[[goal]]
+figure = "power_mw"
+max = 105.3
+
+# Release 2.1 placed 9,343 um2 of cells; the bound cuts that by a twentieth
+[[goal]]
+figure = "cell_area_um2"
+max = 8876

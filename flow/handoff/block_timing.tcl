@@ -6,13 +6,12 @@ set_thread_count $::env(NUM_THREADS)
 # As for the timing model, one corner a session.
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
   }
 }
-read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 
 # BLOCK AS SIGNED OFF

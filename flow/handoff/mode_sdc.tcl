@@ -5,13 +5,12 @@ set_thread_count $::env(NUM_THREADS)
 # CORNERS
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
     }
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 }
 
