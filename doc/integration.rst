@@ -346,13 +346,28 @@ models therefore carry a guard of 7 ps at SS and 3 ps at FF, taken off the
 earliest output and added to every setup and hold arc, which covers an ideal
 driver on every pin.
 
+The output slews and the clock insertion are bounded in the same way. Each
+output's transition table is shifted as a whole: in the late model by the
+larger of the two amounts that bring it up to the block's slowest slew at the
+pin with 4 fF and with no load, in the early model by the smaller of the two
+that bring it down to the fastest. The clock tree path arcs of ``clk`` and
+``reg_clk``, which OpenSTA adds with ``report_clock_latency
+-include_internal_latency`` and which the chip's tree may be balanced
+against, give the block's earliest and latest register clock arrival with its
+derates in both models. ``write_timing_model`` states neither the derates nor
+the wire behind an output's driver, and in the build of release 2.1 (run
+signoff-tenth) its figures were optimistic by up to 17.5 ps at SS and 18.5 ps
+at FF in the slowest output slew (falling ``pe_rdata[459]`` with 4 fF), and by
+19.3 ps and 16.8 ps at SS in the earliest and latest insertion of ``clk``.
+
 ``smem_lib_compare.txt`` sets every port against the block's own timing on the
 same extraction, at both corners, for rising and falling data, early and late,
 and for outputs with 4 fF and with no load. The hand-off check fails when a
 model figure is optimistic by more than 1 ps, that is, a smaller setup or
-hold, an earlier latest output or a later earliest output, or when a check of
-the block has no arc. Release 2.0 had one model per corner. Its single
-clock-to-output table made a chip hold check at an output optimistic (table,
+hold, an earlier latest output or a later earliest output, a faster slowest
+or a slower fastest output slew, a later earliest or an earlier latest clock
+insertion, or when a check of the block has no arc. Release 2.0 had one model
+per corner. Its single clock-to-output table made a chip hold check at an output optimistic (table,
 Output hold optimism of release 2.0), and its setup and hold arcs lacked the
 block's derates.
 

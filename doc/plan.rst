@@ -353,6 +353,23 @@ so that the flip-flops of one leaf clock net follow each other, which leaves
 about 250 links per chain between leaf nets instead of about 1,300. The clock gates take their test enable from
 ``scan_en``.
 
+The ``clk`` tree starts at the west pin. The tree builder gives the 89
+register clock gates and the clusters of ungated registers each an H-tree of
+SLVT buffers. Below each gate the flow replaces the builder's tree by one
+level of leaves: the gate's registers are cut into groups of at most 24 that
+span at most 25 um, each group hangs on a BUFx4 at its centroid, and the gate
+is sized for the number of groups. The builder's tree there had four levels and
+leaves of about eight registers, which cost 12 mW at TT. No dummy loads are
+placed. Every branch (a gate, or a leaf of ungated registers) is then delayed
+at its input by BUFx2 cells to the latest branch, and the SRAM gates hang on
+the tree about 50 ps ahead of the registers.
+
+Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which give about
+2.6 times the delay of a BUFx2 for 1.4 times its area, and no other stage may
+use them. Most hold paths are port inputs: their minimum budget of 0 ps counts
+from a register's early arrival, and the capturing register's late arrival
+lies about a tenth of the insertion delay after it.
+
 Size
 ----
 
@@ -492,7 +509,9 @@ Timing budgets
   its pins. Registers on port paths must lie within 30 ps of the mean clock
   arrival.
 * Vt: LVT by default. Synthesis maps to LVT only and repair may swap to SLVT on
-  failing paths, at most 25% of instances.
+  failing paths, at most 25% of instances. After the ECO, a cell whose worst
+  path keeps more than 250 ps at SS goes to RVT, which has the same footprint
+  and pins, to cut leakage. Clock cells and registers keep their Vt.
 * In the implementation flow the shift enable is left free and bounded at the
   shift period, because in functional operation it is held at 0.
 

@@ -52,7 +52,10 @@ $(filter-out %/derive_tech.py,$(HANDOFF_TECH)): $(HANDOFF_DIR)/tech/%: $(TECH_DI
 # table. Each arc is then moved until the model, timed in a harness with the
 # block's drivers, gives exactly the block's own figure at that port: the
 # earliest output with 4 fF and with no load in the early model, the latest
-# with 4 fF in the late one, and setup and hold in both.
+# with 4 fF in the late one, and setup and hold in both. The output slew
+# tables are shifted so that the late model is not faster and the early one
+# not slower than the block at either load, and the clock tree path arcs of
+# both give the block's earliest and latest register clock arrival.
 $(HANDOFF_WORK)/$(DESIGN)_%_raw.lib: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SDC_FILES) \
                                      flow/handoff/timing_model.tcl
 	@mkdir -p $(@D) $(LOG_DIR)

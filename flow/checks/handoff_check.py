@@ -18,7 +18,8 @@ TECH_FILES = ("derive_tech.py", "asap7_tech_1x_201209.lef", "make_tracks.tcl", "
               "rcx_patterns.rules", "asap7.lyt")
 SIDES = ("early", "late")
 MODELS = [f"{DESIGN}_{corner}_{side}.lib" for corner in CORNERS for side in SIDES]
-BOUND_CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded")
+BOUND_CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded", "slew_min", "slew_max",
+                "slew_min_unloaded", "slew_max_unloaded", "insertion_min", "insertion_max")
 TOLERANCE = 1.0  # ps of optimism
 VIEWS = [f"{DESIGN}{suffix}" for suffix in (".gds", ".lef", ".v", "_physical.v", ".spef", "_func.sdc", "_shift.sdc",
                                             ".pins", "_lib_compare.txt")] + MODELS

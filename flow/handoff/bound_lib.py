@@ -11,6 +11,10 @@ TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "ri
 OUTPUT_LOAD = 4.0  # fF, as in the block's constraints
 
 SIDES = {"early": ("out_min", math.floor), "late": ("out_max", math.ceil)}
+SLEWS = {"rise_transition": "rise", "fall_transition": "fall"}
+SLEW_SIDES = {"early": ("slew_min", min), "late": ("slew_max", max)}
+INSERTION = {"min_clock_tree_path": ("insertion_min", math.floor),
+             "max_clock_tree_path": ("insertion_max", math.ceil)}
 
 # The table over load from write_timing_model follows the port's driver
 # only, and the block's own output also slows with the wire behind it. The
@@ -47,6 +51,30 @@ def outward(value, rounding):
     return rounding(value * 1000) / 1000
 
 
+def shift_of(key, block, raw, raw_path):
+    if key not in block:
+        fail(f"the block has no {' '.join(key[2:])} figure of {key[0]} to {key[1]}, the model has one")
+    if key not in raw:
+        fail(f"the harness found no {' '.join(key[2:])} figure of {key[0]} to {key[1]} on {raw_path}")
+    return block[key] - raw[key]
+
+
+# One shift for the whole table, the larger of those at the constraints'
+# load and with none in the late model and the smaller in the early one, so
+# that the model is on the safe side at both loads and keeps the driver's
+# slope beyond them.
+def bound_slew(table, pin_name, clock, side, block, raw, raw_path, used):
+    figure, pick = SLEW_SIDES[side]
+    rounding = SIDES[side][1]
+    shifts = []
+    for suffix in ("", "_unloaded"):
+        key = (pin_name, clock, figure + suffix, SLEWS[table.kind])
+        used.add(key)
+        shifts.append(shift_of(key, block, raw, raw_path))
+    shift = pick(shifts)
+    table.set_values([max(outward(value + shift, rounding), 0.0) for value in numbers(table.attributes["values"])])
+
+
 def bound(raw_path, side, block, raw, name, guard):
     root = read_liberty(raw_path)
     library, cell = only_cell(root, raw_path, "smem")
@@ -63,7 +91,20 @@ def bound(raw_path, side, block, raw, name, guard):
         for timing in pin.groups("timing"):
             kind = timing.attributes.get("timing_type")
             clock = timing.attributes.get("related_pin")
-            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+
+            # The chip sees these with -include_internal_latency, for its skew
+            # and for balancing its tree, so both models state the block's
+            # earliest and latest register clock arrival.
+            if kind in INSERTION:
+                figure, insertion_rounding = INSERTION[kind]
+                for table in timing.children:
+                    if table.kind not in ("cell_rise", "cell_fall"):
+                        continue
+                    key = (pin.name, pin.name, figure, TABLES[table.kind])
+                    used.add(key)
+                    shift = shift_of(key, block, raw, raw_path)
+                    table.set_values([outward(value + shift, insertion_rounding)
+                                      for value in numbers(table.attributes["values"])])
                 continue
             if kind in CHECKS and pin.name in ASYNCHRONOUS:
                 pin.remove(timing)
@@ -72,6 +113,9 @@ def bound(raw_path, side, block, raw, name, guard):
                 fail(f"{raw_path}: arc {kind} of {pin.name} is of a type this script does not bound")
             figure = CHECKS.get(kind, figure_name)
             for table in timing.children:
+                if table.kind in SLEWS and kind == "rising_edge":
+                    bound_slew(table, pin.name, clock, side, block, raw, raw_path, used)
+                    continue
                 if table.kind not in TABLES:
                     continue
                 key = (pin.name, clock, figure, TABLES[table.kind])
@@ -111,7 +155,9 @@ def bound(raw_path, side, block, raw, name, guard):
 
     # A check of the block with no arc in the model would leave the chip
     # unchecked there, so it stops the build.
-    calibrated = ("setup", "hold", figure_name, "out_min_unloaded" if side == "early" else figure_name)
+    slew_name = SLEW_SIDES[side][0]
+    calibrated = ("setup", "hold", figure_name, "out_min_unloaded" if side == "early" else figure_name,
+                  slew_name, slew_name + "_unloaded", "insertion_min", "insertion_max")
     missing = sorted(key for key in block if key not in used and key[2] in calibrated and key[0] not in ASYNCHRONOUS)
     if missing:
         fail(f"{len(missing)} block figures have no arc in the model, the first {' '.join(missing[0])}")

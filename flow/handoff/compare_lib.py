@@ -10,9 +10,13 @@ from liberty import only_cell, pins, read_liberty
 ASYNCHRONOUS = ("rst_n", "reg_rst_n")
 CLOCKS = ("clk", "reg_clk")
 SUPPLIES = ("VDD", "VSS")
-CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded")
+CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded", "slew_min", "slew_max",
+          "slew_min_unloaded", "slew_max_unloaded", "insertion_min", "insertion_max")
 NAMES = {"setup": "setup", "hold": "hold", "out_min": "clock-to-output min", "out_max": "clock-to-output max",
-         "out_min_unloaded": "clock-to-output min, no load", "out_max_unloaded": "clock-to-output max, no load"}
+         "out_min_unloaded": "clock-to-output min, no load", "out_max_unloaded": "clock-to-output max, no load",
+         "slew_min": "output slew min", "slew_max": "output slew max", "slew_min_unloaded": "output slew min, no load",
+         "slew_max_unloaded": "output slew max, no load", "insertion_min": "clock insertion min",
+         "insertion_max": "clock insertion max"}
 TOLERANCE = 1.0  # ps
 
 
@@ -39,9 +43,11 @@ def read_figures(path):
 
 
 # Positive optimism is a model figure on the side that hides a miss: a
-# smaller setup or hold, an earlier latest or a later earliest output.
+# smaller setup or hold, an earlier latest or a later earliest output, a
+# faster slowest or a slower fastest slew, a later earliest or an earlier
+# latest clock insertion.
 def optimism(figure, model, block):
-    return model - block if figure.startswith("out_min") else block - model
+    return model - block if "_min" in figure else block - model
 
 
 def digest(path):
@@ -155,7 +161,8 @@ def main():
     lines = [
         "Early and late models against the block's own port timing, in ps, on the same extraction. Both are",
         "timed with the block's drivers and with 4 fF or no load at the outputs, the block with its derates",
-        "and the models with none.",
+        "and the models with none. Slews are those at the output pins, and clock insertion runs from the",
+        "clock's driver to the earliest and the latest register clock pin.",
         "Optimism is the amount by which a model figure would hide a miss, and any above",
         f"{TOLERANCE:.1f} ps fails the hand-off check. The resets enter synchronizers and get no arc.",
         "",

@@ -32,6 +32,7 @@ source [file join [file dirname [info script]] port_timing.tcl]
 set start [clock seconds]
 set handle [open_figures $::env(PORT_FIGURES)]
 set count [write_figures $handle $corner {input output}]
+incr count [write_clock_figures $handle $corner]
 set_load 0 [all_outputs]
 incr count [write_figures $handle $corner output _unloaded]
 close $handle

@@ -57,7 +57,50 @@ proc output_figures {port} {
       $paths finish
     }
   }
+
+  # Slew at the port
+  # The pin's slew is one figure for all of its arcs, so it is written once
+  # for each clock that launches the output.
+  foreach clock [dict keys $figures] {
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        dict set figures $clock slew_$side $rf [$vertex slew $rf $side]
+      }
+    }
+  }
   return $figures
+}
+
+# Clock insertion, from the pin's driver to the earliest and the latest
+# register clock pin. A model states its own part as clock tree path arcs,
+# which only count with -include_internal_latency.
+proc clock_figures {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 3
+  set report [sta::redirect_string_end]
+  set figures {}
+  set rf ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^(rise|fall) -> } $line -> rf]} continue
+    if {$rf ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+      set figures [keep $figures [list insertion_min $rf] [expr {$early * 1e-12}] min]
+      set figures [keep $figures [list insertion_max $rf] [expr {$late * 1e-12}] max]
+    }
+  }
+  return $figures
+}
+
+proc write_clock_figures {handle corner} {
+  set count 0
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    dict for {figure by_rf} [clock_figures $clock] {
+      dict for {rf value} $by_rf {
+        puts $handle "$corner,$clock,clock,$clock,$figure,$rf,[ps $value]"
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # One line a figure; a port with none gets a line of its own, so that every
