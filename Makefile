@@ -35,10 +35,12 @@ all: place
 # A stamp lists the sha256 of a stage's inputs and its settings. It is written
 # only when that list changes, and the stage depends on the stamp alone, so a
 # stage reruns when its inputs change in content, never for a newer date.
+# The list goes to a file of the process's own, since two makes in one build
+# folder once raced on a shared one and took unchanged stamps for changed.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@list=$@.$$$$.new; { sha256sum $(1) && printf '%s\n' $(2); } > $$list && \
+	  if cmp -s $$list $@; then rm $$list; else mv $$list $@; echo "$(notdir $@) changed"; fi
 endef
 
 YOSYS_VERSION = $(shell yosys -V | tr -cs 'A-Za-z0-9.+' '_')

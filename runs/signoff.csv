@@ -3,18 +3,18 @@ smem,bench_cycles,3639
 smem,bench_indexed_cycles_per_vector,4
 smem,bench_linear_bytes_per_cycle,128
 smem,bench_linear_load_latency,9
-smem,cell_area_um2,9339.48
+smem,cell_area_um2,8613.94
 smem,core_area_um2,40030.8
 smem,die_area_um2,41887.8
 smem,excepted_endpoints,1048
 smem,exceptions,14
-smem,hold_slack_ns,0.009223
+smem,hold_slack_ns,0.006342
 smem,indexed_cycles_per_vector,4
 smem,linear_gbps,140.814
 smem,max_delays_ns,0.909
 smem,period_ns,0.909
-smem,power_mw,109.829
-smem,setup_slack_ns,0.003036
+smem,power_mw,98.2411
+smem,setup_slack_ns,0.026397
 smem,synth_cells,50157
 smem,timed_endpoints,54592
-smem,wire_length_um,846542
+smem,wire_length_um,773244
