@@ -1,4 +1,5 @@
 import argparse
+import glob
 import os
 import random
 import subprocess
@@ -9,8 +10,7 @@ from netlist import Netlist, model_outputs, reconnect  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HAND_MODELS = [
-    os.path.join(ROOT, "tests/models/ICGx1_ASAP7_75t_L.sv"),
-    os.path.join(ROOT, "tests/models/ICGx4_ASAP7_75t_L.sv"),
+    *sorted(glob.glob(os.path.join(ROOT, "tests/models/ICGx*_ASAP7_75t_L.sv"))),
     os.path.join(ROOT, "tb/models/fakeram_256x128.sv"),
 ]
 BENCH = os.path.join(ROOT, "tests/scan_flush_tb.sv")
