@@ -251,8 +251,8 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off: run signoff-tenth ended in SIGNOFF PASS as release
-2.1, built from commit 2727ef8's stage inputs, and the sign-off pending list
+The block is signed off: run signoff-eleventh ended in SIGNOFF PASS as release
+3.0, built from commit 6ad8938's stage inputs, and the sign-off pending list
 is empty.
 
 These known weaknesses stand (README, Known weaknesses):
@@ -261,11 +261,13 @@ These known weaknesses stand (README, Known weaknesses):
   reach. A property check proves that no delivery reads the words it
   corrupts.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
-* Clock arrivals estimated at the tree stage move by 38.1 ps across leaf nets
-  to the final database (run signoff-tenth).
+* Clock arrivals estimated at the tree stage move by 36.8 ps across leaf nets
+  to the final database (run signoff-eleventh).
+* The worst hold path at SS (+6.3 ps) is a scan link whose capturing clock
+  passes one of two clock-net repair buffers that the Vt step took to RVT.
 * The registers that take several ``seq_mode`` bits and the two behind
   ``seq_stall`` are not placed under their pins. The worst setup path at SS
-  (+7.6 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
+  (+26.4 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
   from the sequencer pins to the gate at the west end of the block.
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
@@ -402,29 +404,29 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-tenth is the
-release 2.1 sign-off run, signed off, on the stage inputs of commit 2727ef8. Rows marked
-derived are computed from the row above them.
+Figures come from the run named in the second column. Run signoff-eleventh is
+the release 3.0 sign-off run, signed off, on the stage inputs of commit
+6ad8938. Rows marked derived are computed from the row above them.
 
-======================================  ==============  ============================================
-Figure                                  Run             Value
-======================================  ==============  ============================================
-Setup WNS, func SS / TT / FF            signoff-tenth   +7.6 / +112.2 / +165.2 ps
-Hold WNS, func SS / TT / FF             signoff-tenth   +18.8 / +13.2 / +9.0 ps
-Setup WNS, shift SS                     signoff-tenth   +425.5 ps
-Mean register arrival (sign-off's)      signoff-tenth   381 ps at SS, 287 ps at TT, 235 ps at FF
-Port registers from the mean arrival    signoff-tenth   25.2 ps at SS (sign-off 45.5 ps, plan 30 ps)
-Clock slew at TT (limit 60 ps)          signoff-tenth   32.6 ps
-Data slew at SS (limit 320 ps)          signoff-tenth   294.3 ps
-Ports without a buffer                  signoff-tenth   none
-Workload power at TT, of which SRAMs    signoff-tenth   109.9 mW, 63.6 mW
-Supply current per rail at 0.7 V        derived         about 157 mA (from the power above)
-Static IR drop, worst rail              signoff-tenth   9.9 mV, 1.41%
-Chip share of the 3% limit              derived         11.1 mV, 1.59% (3% less the drop above)
-Indexed rate, one block, one round      signoff-tenth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-tenth   seven of 1,780 flip-flops, one of 50
-Placed cells, cell area, utilization    signoff-tenth   62,658, 9,343 um2, 51.9%
-SLVT share                              signoff-tenth   4.07% (own check)
-Output hold optimism of release 2.0     signoff-ninth   143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 2.1       signoff-tenth   0.0 ps (latest output); guard 7 / 3 ps elsewhere
-======================================  ==============  ============================================
+======================================  ================  ============================================
+Figure                                  Run               Value
+======================================  ================  ============================================
+Setup WNS, func SS / TT / FF            signoff-eleventh  +26.4 / +136.8 / +190.2 ps
+Hold WNS, func SS / TT / FF             signoff-eleventh  +6.3 / +10.0 / +8.0 ps
+Setup WNS, shift SS                     signoff-eleventh  +311.1 ps
+Mean register arrival (sign-off's)      signoff-eleventh  381 ps at SS, 283 ps at TT, 229 ps at FF
+Port registers from the mean arrival    signoff-eleventh  17.4 ps at SS (sign-off 45.5 ps, plan 30 ps)
+Clock slew at TT (limit 60 ps)          signoff-eleventh  46.3 ps
+Data slew at SS (limit 320 ps)          signoff-eleventh  316.6 ps
+Ports without a buffer                  signoff-eleventh  none
+Workload power at TT, of which SRAMs    signoff-eleventh  98.2 mW, 63.6 mW
+Supply current per rail at 0.7 V        derived           about 140 mA (from the power above)
+Static IR drop, worst rail              signoff-eleventh  7.5 mV, 1.07%
+Chip share of the 3% limit              derived           13.5 mV, 1.93% (3% less the drop above)
+Indexed rate, one block, one round      signoff-eleventh  4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-eleventh  seven of 1,780 flip-flops, one of 50
+Placed cells, cell area, utilization    signoff-eleventh  56,298, 8,614 um2, 50.0%
+SLVT share, RVT cells                   signoff-eleventh  1.62% (own check), 29,955
+Output hold optimism of release 2.0     signoff-ninth     143.3 / 80.3 ps at SS / FF (``seq_stall``)
+Worst model optimism, release 3.0       signoff-eleventh  none over 1 ps (handoff-check, 88 items)
+======================================  ================  ============================================

@@ -479,3 +479,55 @@ something.
      - 6,896
      - 381 (mean register arrival at SS), skew not taken
      - not taken
+   * - tree trial (release 3.0 tree, global route)
+     - 6ad8938's tree stage, from release 2.1's placement
+     - global route and its repair
+     - +30.2
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - not taken
+     - signoff-eleventh
+     - 2,751
+     - 403 (mean register arrival at SS), skew not taken
+     - not taken
+   * - tree trial F (builder delay buffers out, clock wires buffered every 100 um)
+     - 6ad8938 with the trial's changes
+     - tree stage
+     - +19.9
+     - 0
+     - +2.5
+     - not run
+     - not run
+     - not taken
+     - signoff-eleventh
+     - 2,395
+     - 366 (mean register arrival at SS), skew not taken
+     - not taken
+   * - signoff-eleventh (release 3.0)
+     - 6ad8938, 8 threads, empty build folder
+     - ``signoff run --release``, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +6.3 (SS; +8.0 at FF)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,614 (56,298 cells)
+     - signoff-eleventh
+     - 2,949
+     - 382 (mean register arrival at SS, final stage), skew not taken
+     - 62.9 (mean register arrival at SS, final stage)
+   * - signoff-eleventh, second build
+     - 6ad8938, 8 threads, empty build folder, path 44 characters longer
+     - stopped in detailed routing, once its tree stage had been compared
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not taken
+     - signoff-eleventh
+     - 2,489 at the tree stage
+     - 404 at the tree stage (mean register arrival at SS)
+     - not taken

@@ -10,34 +10,24 @@ through a mirrored second omega network. A four-phase register port on its own
 clock gives configuration and conflict counters. The block is implemented flat
 in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
-![Routed layout](runs/signoff-tenth/final.png)
+![Routed layout](runs/signoff-eleventh/final.png)
 
-The block is **signed off** as release 2.1: run signoff-tenth (record
-`runs/signoff-tenth.rst`, stage inputs of commit 2727ef8) ended in SIGNOFF
-PASS under `signoff run --release`, with 30 checks passed, both modes at
-every corner, the committed views equal to the ones built, and
-`signoff/pending` empty. It is a clean build from an empty build folder at 8
-threads, the thread count that the release keeps. A second clean build, side by
-side at 6 threads, passed every check but rebuilt: its own views differ from
-the committed ones, which are the 8-thread build's, because the builds differ
-from the tree stage on. Its worst setup at SS is +9.2 ps on the same path, 1.6
-ps from the release's.
+The block is **signed off** as release 3.0: run signoff-eleventh (record
+`runs/signoff-eleventh.rst`, stage inputs of commit 6ad8938) ended in SIGNOFF
+PASS under `signoff run --release`, with 30 checks passed, both modes
+at every corner, both goals met, the committed views equal to the ones built,
+and `signoff/pending` empty. It is a clean build from an empty build folder at
+8 threads. Release 3.0 takes back what closure spent: it draws 98.2 mW on the workload
+at TT against 109.9 mW for release 2.1 (goal 105.3 mW), with 8,614 um2 of
+cells against 9,343 um2 (goal 8,876 um2). The logic's share fell from 46.3 to
+34.6 mW, most of it in the clock tree, and hold buffers fell from 6,987 to
+2,949.
 
-Setup at SS keeps +7.6 ps, short of the 15 ps aimed at. The worst path is
-`seq_mode[1]` to the lane-0 input clock gate's enable. The flow's own final
-report read +24.8 ps on it, because every flow session reads the constraints
-before its parasitics, so the port budgets' reference register is picked on
-a timing without them, and its arrival with them lies 18 ps before the one
-that sign-off picks (408.8 ps). The ECO therefore repaired input paths 18 ps
-short of its 20 ps target (Status, Open).
-
-Release 2.0 did not hold on another machine of the same kind (15 cores, an
-AMD EPYC processor). A clean `make signoff NUM_THREADS=8` of commit 6c6de7d
-there ended in SIGNOFF FAIL: setup at SS missed by 4.3 ps from `seq_mode[0]`
-to the enable of the lane-0 input clock gate, behind two hold buffers on the
-port's trunk. Release 2.1 keeps hold buffers off such trunks. Its builds are
-byte-identical to that machine's up to the placement, and the tree stage
-differs between builds on one machine too (Known weaknesses).
+Setup at SS keeps +26.4 ps and hold at least +6.3 ps (SS) at every corner,
+against the 15 ps and 5 ps aimed at. The insertion delay was not cut: the
+mean register arrival at SS is about 382 ps, as in release 2.1 (Status,
+Open). Builds still differ from the tree stage on, so only the release build
+passes sign-off's rebuilt check (Known weaknesses).
 
 ## Targets and results
 
@@ -46,31 +36,33 @@ typical-only abstract and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +7.6 ps at SS, +112.2 ps at TT, +165.2 ps at FF | run signoff-tenth |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +18.8 ps SS, +13.2 ps TT, +9.0 ps FF | run signoff-tenth |
-| Scan shift at 100 MHz | setup and hold met | setup +425.5 ps at SS; hold as above | run signoff-tenth |
-| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 25.2 ps at SS, 20.5 ps at TT, 17.6 ps at FF on `pe_rvalid[3]_reg`, none of 2,211 over 45.5 ps | run signoff-tenth |
-| Clock slew at TT | 60 ps | 32.6 ps | run signoff-tenth |
-| Data slew | 320 ps | 294.3 ps at SS, met at every corner | run signoff-tenth |
-| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-tenth |
-| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-tenth |
-| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload` (run signoff-tenth), runs rate-depth1..4, `make check-array` |
-| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 62,658 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-tenth |
-| SLVT share | at most 25% | 4.07% | own check, run signoff-tenth |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 909 ps, setup slack >= 0 | +26.4 ps at SS, +136.8 ps at TT, +190.2 ps at FF | run signoff-eleventh |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.3 ps SS, +10.0 ps TT, +8.0 ps FF | run signoff-eleventh |
+| Scan shift at 100 MHz | setup and hold met | setup +311.1 ps at SS; hold as above | run signoff-eleventh |
+| Port registers | within 30 ps of the mean arrival (plan), 5% of the period (sign-off) | 17.4 ps at SS, 11.7 ps at TT, 15.2 ps at FF, none of 2,211 over 45.5 ps | run signoff-eleventh |
+| Clock slew at TT | 60 ps | 46.3 ps | run signoff-eleventh |
+| Data slew | 320 ps | 316.6 ps at SS, met at every corner | run signoff-eleventh |
+| Linear bandwidth | 128 B/cycle, 140.8 GB/s | 128 B/cycle, 140.8 GB/s | bench `workload`, run signoff-eleventh |
+| Linear load latency | at most 10 cycles | 9 cycles | bench `workload`, run signoff-eleventh |
+| Indexed rate (lane-private bins) | about 5 cycles per vector at depth 2; at most 5 in the locked limits | 4.00 cycles at depth 3 for one block (8.00 / 4.00 / 4.00 / 4.00 at depth 1 to 4); 5.00 behind the sequencer rule for several blocks | bench `workload` (run signoff-eleventh), runs rate-depth1..4, `make check-array` |
+| Size | 45,000 to 55,000 instances | 50,157 cells synthesized; 56,298 placed cells after the ECO, with port and hold buffers | runs synth-depth3, signoff-eleventh |
+| Power (workload, TT) | at most 105.3 mW (goal) | 98.2 mW, of which SRAMs 63.6 mW (release 2.1: 109.9 mW) | run signoff-eleventh |
+| Cell area | at most 8,876 um2 (goal) | 8,613.9 um2, 50.0% of the core (release 2.1: 9,343 um2) | run signoff-eleventh |
+| SLVT share | at most 25% | 1.62%; 29,955 cells in RVT | own check, run signoff-eleventh |
 | Outline | 2:1, 48% at the start of placement | 289.44 x 144.72 um die (41,887.8 um2), 48.0%, fixed at RTL freeze | run fp-B, sign-off `goals` |
-| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-tenth, CI |
-| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-tenth |
-| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.41% (9.9 mV) | run signoff-tenth |
-| DRC, LVS | no error class beyond a stock block's | drc and lvs pass | run signoff-tenth |
-| Power (workload, TT) | | 109.9 mW, of which SRAMs 63.6 mW | run signoff-tenth |
-| Clock tree (clk) | | 381 ps mean register arrival at SS | run signoff-tenth |
+| Pins | PE and sequencer south in array order, register port, clocks and scan west, M5 and below | met by the target check | run signoff-eleventh, CI |
+| Layers | M1 to M7, nothing on M8, M9, V7, V8 | nothing above M7 in the GDS, no signal pin above M5 | own check, run signoff-eleventh |
+| Static IR drop | 3% per rail, 6 mW added per SRAM | 1.07% (7.5 mV) | run signoff-eleventh |
+| DRC, LVS | no error class beyond a stock block's | drc and lvs pass | run signoff-eleventh |
+| Hold buffers | about 3,000 aimed at | 2,949 (release 2.1: 6,987) | final stage, run signoff-eleventh |
+| Clock tree (clk) | insertion cut by a fifth aimed at; no dummy load | 381 ps mean register arrival at SS (release 2.1: 381 ps), skew 110 ps; no dummy load | run signoff-eleventh |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with their records.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 is the signed-off hand-off of run signoff-tenth, built from
-commit 2727ef8's stage inputs; commit 40e98b1 or later rebuilds it until a
+Release 3.0 is the signed-off hand-off of run signoff-eleventh, built from
+commit 6ad8938's stage inputs; commit ddc915f or later rebuilds it until a
 stage input changes. `make handoff` collects into `build/smem/handoff` the
 GDS, the abstract LEF (M1 to M7 obstructed over the die, cut open at the
 signal pins and at the M7 supply straps), early and late Liberty models at SS
@@ -81,27 +73,35 @@ script with its outputs. The text views (LEF, models, SDC, pin order and the
 derived technology's digests) are committed in `views/`, and sign-off's
 rebuilt check compares them with each new build. The derived technology
 itself is nearly the kit's own files, so only its digests are committed.
-`make handoff-check` passed 76 items, `make handoff-check-fault` failed on
-every planted fault, and `make handoff-wrapper` shows a chip hold miss at
-`seq_stall` that the models see and release 2.0's single-table model hid
-(record signoff-tenth). Integration is described in `doc/integration.rst`,
-whose measured figures come from run signoff-tenth.
+`make handoff-check` passed 88 items, `make handoff-check-fault` failed on
+every planted fault, and `make handoff-wrapper` shows the chip hold miss at
+`seq_stall` that the models see and a single-table model hides (record
+signoff-eleventh). Integration is described in `doc/integration.rst`, whose
+measured figures come from run signoff-eleventh.
 
 The models bound the block: at every port, both corners and both
-transitions, none is optimistic (worst 0.0 ps on the latest output; setup,
-hold and the earliest output carry a guard of 7 ps at SS and 3 ps at FF).
-Release 2.0's kind of model was optimistic by up to 178.2 ps (setup of
-`scan_en`) and 146.7 ps (earliest output of `seq_stall`) at SS on the same
-extraction.
+transitions, none is optimistic, in setup, hold, earliest and latest output,
+output slew at 4 fF and with no load, and clock insertion (setup, hold and
+the earliest output carry a guard of 7 ps at SS and 3 ps at FF). The slew
+and insertion bounds are new in 3.0; the raw tables of release 2.1 were
+optimistic by up to 17.5 ps in output slew and 19.3 ps in insertion at SS.
 
-The derived KLayout technology names its LEF without a folder, so the stage
-stamps hold no path of the build folder. The release build, moved with its
-checkout to folders of other names, ran `make final` in 8 s with nothing
-rerun.
+What changed from release 2.1, all in the flow (record signoff-eleventh):
 
-Release 2.0 was the hand-off of run signoff-ninth (stage inputs of commit
-39db76f); commit 6c6de7d builds it. Release 1.0 was the hand-off of run
-signoff-fifth, not signed off.
+* Below each register clock gate the tree is one level of BUFx4 leaves (at
+  most 24 registers within 25 um) instead of the builder's four-level H-tree
+  with leaves of about eight registers; 1,814 buffers made way for 752.
+* No dummy loads (1,051 before).
+* Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67).
+* Every session after the tree reads its parasitics before the
+  constraints, so the port budgets count from a register picked with wires.
+* After the ECO, 29,955 cells whose paths keep more than 250 ps at SS go to
+  RVT, which changes no placement or wire.
+
+Release 2.1 was the hand-off of run signoff-tenth (stage inputs of commit
+2727ef8); commit 628919b builds it. Release 2.0 was the hand-off of run
+signoff-ninth (stage inputs of commit 39db76f); commit 6c6de7d builds it.
+Release 1.0 was the hand-off of run signoff-fifth, not signed off.
 
 ## Status
 
@@ -132,37 +132,51 @@ Closed:
   arrival, global routing with layers assigned by resistance, detailed
   routing, an ECO stage of two rounds on the routed database, routed in
   place and checked for open nets after each round, GDS and hand-off views.
-* Sign-off: SIGNOFF PASS under `--release` in run signoff-tenth (stage
-  inputs of commit 2727ef8), 30 checks, both modes at every corner;
-  `signoff/pending` is empty.
+* Sign-off: SIGNOFF PASS under `--release` in run signoff-eleventh (stage
+  inputs of commit 6ad8938), 30 checks, both modes at every corner,
+  both goals met; `signoff/pending` is empty.
 * Return-buffer property in the repository: `make formal-retbuf` (a
   k-induction proof, record signoff-tenth) and `make formal-retbuf-fault`.
 * Data slew and port buffers, which missed in run signoff-second, pass since
   run signoff-fourth. Hold passed at every corner in runs signoff-fourth and
   signoff-fifth, missed at FF in run signoff-sixth, and passes again in runs
   signoff-seventh (+8.8 ps), signoff-eighth (+8.7 ps), signoff-ninth
-  (+9.2 ps) and signoff-tenth (+9.0 ps).
+  (+9.2 ps), signoff-tenth (+9.0 ps) and signoff-eleventh (+6.3 ps, at
+  SS).
 * Own checks, each seen to fail on a bad input (`runs/own-checks.rst`): placed
   design against its constraints, macros and supplies; floorplan and scan
   targets; scan flush through every chain; four-state run; Vt mix; GDS layers;
   and the hand-off folder (`runs/signoff-fifth.rst`).
 
 Open: nothing in `signoff/pending`. The known weaknesses below stand, and
-so do these items of release 2.1:
+so do these items of release 3.0:
 
-* Setup margin at SS: +7.6 ps against the 15 ps aimed at, after one attempt
-  (hold buffers off shared trunks and an ECO target of 20 ps). The next is
-  found but not taken through a build: the tree, global-route, detailed-route,
-  ECO and final sessions read the constraints before their parasitics, so
-  the sequencer and PE budgets count from a register picked without them,
-  18 ps before sign-off's. Reading the parasitics first, as sign-off does,
-  would let the ECO repair those paths to its target.
-* The same verdict from every clean build: the tree stage's database differs
-  between processes with the same inputs, on one machine and across machines
-  (record signoff-tenth). The flow passes the same files, settings and
-  thread count, so this is the tool's. With the committed views checked by
-rebuilt, only the build that wrote them can pass sign-off: the 6-thread build
-of run signoff-tenth failed that check alone.
+* Insertion delay: the mean register arrival at SS is about 382 ps (final
+  stage's figure), against a cut of a fifth that was aimed at. Its parts on
+  the tree stage's estimate: 108 ps from the west pin to the root through
+  four wire buffers, the builder's H-tree over the gates with its own 23
+  delay buffers, and the balancing of every branch to the latest. A trial
+  with the builder's delay buffers removed and clock wires buffered every
+  100 um instead of 60 gave 365.7 ps against 404.2 ps on the same estimate
+  and was not taken through a build. Turning the builder's latency
+  balancing off (`-no_insertion_delay`) made the latest branch later.
+* The Vt step skips clock cells by name, so two repair buffers on clock nets
+  went to RVT in the release build, and hold on one scan link fell from
+  +10.0 to +6.2 ps on the flow's figure. Skipping every cell on a clock net
+  would fix it; that changes the ECO stage and was not taken through a build.
+
+Closed in run signoff-eleventh (record `runs/signoff-eleventh.rst`):
+
+* Power and area goals: 98.2 mW against 105.3 mW and 8,614 um2 against
+  8,876 um2 (release 2.1: 109.9 mW, 9,343 um2). The clock network fell from
+  14.5 to 5.7 mW, hold buffers from 6,987 to 2,949 and dummy loads from 1,051
+  to none.
+* Setup margin at SS: +26.4 ps against +7.6 ps. The sessions after the tree
+  read their parasitics before the constraints, and the ECO repairs to
+  20 ps.
+* `runs/signoff.csv` holds this build's figures, written by `signoff run
+  --record`.
+* The timing models now also bound output slews and clock insertion.
 
 Closed in run signoff-tenth (record `runs/signoff-tenth.rst`): setup at SS
 on the sequencer paths. The hold repair put two buffers (55 ps) on the trunk
@@ -292,22 +306,30 @@ Known weaknesses:
   connectivity check and the reconnect sessions catch such nets; should three
   sessions not connect them, the stage fails.
 * The tree stage's database differs between processes with the same inputs.
-  At commit 6c6de7d a repeat here equalled the first build, while a clone at a
-  longer path and the other machine's build differed; at commit 2727ef8 an
-  8-thread trial and the 6-thread build equalled each other and the 8-thread
-  build did not. The logs part in the hold repair, which found 1,707 or
-  1,709 hold misses after an identical setup repair. Synthesis, floorplan,
-  power grid and placement were byte-identical everywhere (record
-  signoff-tenth). A full timing update ahead of the hold repair was not
-  tried.
-* Every flow session reads the constraints before its parasitics, so the
-  port budgets count from a register picked on a timing without them. In run
-  signoff-tenth that register's arrival lay 18 ps before sign-off's choice,
-  and the flow read input paths 18 ps better and output paths 18 ps worse
-  than sign-off does.
-* The timing models' output slew tables and insertion-delay arcs are those of
-  `write_timing_model` and are not bounded by the comparison. The guard for
-  a chip driver stronger than a BUFx2 (7 ps at SS, 3 ps at FF) was sized on a
+  Synthesis, floorplan, power grid and placement are byte-identical in every
+  build. The two remedies named for this (the timing engine on one thread
+  and address-space randomization off), the checkout's path kept out of the
+  tools' environment, and every thread count at 1 were each tried on the
+  tree stage in two folders: each pair's logs agree up to the hold repair,
+  and the databases differ (record signoff-eleventh). None was kept in the
+  flow. A rebuild reproduces the views that follow from the placement (the
+  pin order); the abstract LEF, the models and the SDCs come from the routed
+  database and differ, so only the release build passes sign-off's rebuilt
+  check.
+* The ECO's second round and the final stage time with both corners loaded,
+  so the register that the port budgets count from is picked over both
+  corners, while sign-off picks one for each corner. On release 2.1's ECO
+  database the flow, reading the extraction first, read +3.8 ps where
+  sign-off read +7.6 ps; the flow's figure is the lower one.
+* Data slew at SS is 316.6 ps against 320 ps, at a D pin of the forward
+  network's stage 2 in release 3.0 (294.3 ps in release 2.1).
+* Concurrent make runs in one build folder once took unchanged stamps for
+  changed and reran the final stage twice at once; the stamps are now
+  written through a file of each make's own. A make with another
+  `NUM_THREADS` reruns every stage, since the thread count is in the stamps.
+* The timing models bound output slews at 4 fF and with no load only; above
+  4 fF the tables keep the output driver's own slope. The guard for a chip
+  driver stronger than a BUFx2 (7 ps at SS, 3 ps at FF) was sized on a
   global-route database with estimated parasitics, not measured again on the
   release.
 * The ECO estimates the nets it changes from global routes, which can be off
@@ -343,11 +365,13 @@ signoff` runs every stage, the own checks and the whole sign-off run. Other
 targets: `handoff`, `handoff-check` and `handoff-check-fault` (hand-off
 folder and its check), `sram-clocks` (SRAM clock lead and SRAM slack on the
 final database), `model` (Murphi models, outside CI), `rate` (indexed rate by
-depth), `own-checks` and `own-checks-fault` (scan flush, four-state run, Vt
+depth), `power-breakdown` (sign-off's power and the cell area by class, from a
+sign-off run's folder named by `POWER_RUN`), `own-checks` and `own-checks-fault` (scan flush, four-state run, Vt
 mix, GDS layers, and each one's failing input).
 `NUM_THREADS` (default 8), `RETURN_DEPTH` (3) and `FLOORPLAN` (B) can be set on
 the command line. Stages rerun when the content of their inputs changes, and
 when `NUM_THREADS` changes, because placement and routing results depend on it.
+Run one make at a time in a build folder.
 
 ## Layout of the repository
 
