@@ -238,7 +238,7 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CE
 SIGNOFF_CONFIG := signoff/smem.toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-check: check-model check-array check-function check-placed check-early check-targets
+check: check-model check-array check-function check-placed check-early check-targets check-eco1
 	@echo "check: all passed"
 
 check-model:
@@ -322,8 +322,11 @@ scan-flush-fault: $(CHECK_NETLIST) $(CELL_MODELS)
 	grep -q '^FAIL shift/chain5:' $(CHECK_DIR)/scan_flush_fault.log
 
 # FOUR-STATE RESET
+XCHECK_BENCH ?= tests/xcheck_tb.sv
+
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
-	python3 flow/checks/xcheck.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) --work $(CHECK_DIR)/xcheck
+	python3 flow/checks/xcheck.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) --work $(CHECK_DIR)/xcheck \
+	  --bench $(XCHECK_BENCH)
 
 # The core reset synchronizer's output is left undriven.
 xcheck-fault: $(CHECK_NETLIST) $(CELL_MODELS)
@@ -371,14 +374,17 @@ sram-clocks: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/sram_clocks
 
 include flow/handoff.mk
 -include formal/formal.mk
+include eco/eco1/eco1.mk
 
 # SIGN-OFF
 # Every stage to the GDS and views, the whole sign-off run in both modes, and
-# the own checks on the final netlist and GDS.
+# the own checks on the final netlist and GDS, for release 3.0's database and
+# then for ECO 1 on it.
 .PHONY: signoff
 signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) signoff-eco1
 
 # POWER AND AREA BY CLASS
 # Sign-off's instance table at TT, split into the clock network, registers,

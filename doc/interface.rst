@@ -312,8 +312,8 @@ Core domain (``rst_n``):
 * ``seq_stall`` is high in every cycle in which the synchronized reset is
   asserted. The first vector taken after reset is the one presented in cycle
   *m+1*, at edge *m+2*.
-* Pipeline valid bits, the sorter, return-buffer entries, counters and the
-  control register clear. ``pe_rvalid`` and ``seq_rindexed`` are low from cycle
+* Pipeline valid bits, the sorter, return-buffer entries, counters,
+  ``PEAK_ENTRIES`` and the control register clear. ``pe_rvalid`` and ``seq_rindexed`` are low from cycle
   *k+2* until new results arrive. SRAM contents are kept.
 * Every vector whose results are due by cycle *k+1* is fully performed and its
   results are shown. No result is shown from cycle *k+2* until new vectors
@@ -367,8 +367,8 @@ writes. Writes to read-only registers are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x534D01\ *dd*
-     - [31:8] 0x534D01, [7:0] ``RETURN_DEPTH``
+     - 0x534D02\ *dd*
+     - [31:16] 0x534D, [15:8] revision 0x02, [7:0] ``RETURN_DEPTH``
    * - 0x04
      - ``CTRL``
      - RW
@@ -409,6 +409,11 @@ writes. Writes to read-only registers are ignored.
      - RO
      - 0
      - Cycles in which reserved mode 3 was presented with ``seq_stall`` low
+   * - 0x28
+     - ``PEAK_ENTRIES``
+     - RO
+     - 0
+     - [2:0] most return-buffer entries in use at once, [31:3] 0
 
 Counters are 32 bits wide, wrap, and count only while ``CTRL[0]`` is 1. Writing
 ``CTRL`` with bit 1 set clears every counter at the access. Bit 1 always reads
@@ -420,7 +425,54 @@ sampled by the core when it performs the access.
 
 ``STATUS[0]`` is high while the sorter has pending leaders, so a vector with no
 valid lane never shows it. ``STATUS[6:4]`` counts
-return-buffer entries taken and not yet delivered.
+return-buffer entries taken and not yet delivered. In cycle *n* it counts the
+entries taken at edge *n* or earlier and not freed at edge *n* or earlier. An
+entry is taken at the edge its vector's first round is registered in RND and
+freed at the edge its results are shown (plan, Return buffer and delivery).
+
+Peak entries
+~~~~~~~~~~~~
+
+``PEAK_ENTRIES`` follows the counters' rules. At edge *n+1* it loads the larger
+of its value and the ``STATUS[6:4]`` count of cycle *n*, when ``CTRL[0]`` is 1
+in cycle *n* and no clear is performed in cycle *n*. Otherwise it holds, except
+that a clear or the core reset sets it to 0. So in cycle *n* it holds the most
+entries in use in any one counted cycle from the last clear to cycle *n-1*. The
+outcomes where events meet are these:
+
+* A clear performed in cycle *c* (a ``CTRL`` write with bit 1 set) sets it to 0
+  at edge *c+1*, whatever the entries do in cycle *c*. Cycle *c* is not
+  counted, even with counting on, and cycle *c+1* is judged with the ``CTRL[0]``
+  just written.
+* A ``CTRL`` write performed in cycle *c* that switches counting on or off
+  takes effect from cycle *c+1*, so cycle *c* is judged with the old
+  ``CTRL[0]``.
+* An entry taken at edge *n* counts in cycle *n* and shows in ``PEAK_ENTRIES``
+  from cycle *n+1*. An entry freed at edge *n* no longer counts in cycle *n*.
+* A read performed in cycle *c* returns the value held in cycle *c*. A larger
+  count in cycle *c* shows only in a later read.
+* The core reset clears it at edge *k+2* and holds it at 0 while the
+  synchronized reset is asserted. Counting is on after reset, and cycle *m+1*
+  is the first cycle counted, in which no entry is in use. A read performed in
+  cycle *m+1* returns 0.
+* A register-domain reset alone leaves it unchanged.
+
+In one block the count never exceeds 2, at any depth. A vector taken at edge
+*a* takes its entry at edge *a+3* and frees it at edge *a+R+9*, so the entry
+counts in cycles *a+3* to *a+R+8*. The third vector is taken at edge
+*a+R+6* at the earliest, so its entry is taken at edge *a+R+9* at the earliest,
+where the first one is freed and no longer counts. At depth 2 that take must
+wait one edge, which costs the half cycle per vector in the depth table of the
+plan, while at depth 3 it does not. ``PEAK_ENTRIES[2]`` therefore always reads
+0, and a peak of 2 shows that two entries were in use at once, not whether a
+third one was wanted.
+
+The register was added by ECO 1, together with revision 0x02 in ``ID[15:8]``
+(0x534D0203 at ``RETURN_DEPTH`` 3). ``STATUS[6:4]`` is sampled only when the
+core performs an access, and a register transfer takes 4 to 6 ``reg_clk``
+cycles each way, 90 to 130 core cycles, against 4 to 5 cycles for an indexed
+vector. Software therefore cannot tell from ``STATUS`` how many entries a
+workload keeps in use, and the peak gives that figure.
 
 Scan
 ----

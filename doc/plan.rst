@@ -40,7 +40,8 @@ Units
    * - ``smem_bank``
      - Bank input register (F3 side), clock gates, SRAM wrapper
    * - ``smem_regs``
-     - Register port, clock crossing, control register, counters
+     - Register port, clock crossing, control register, counters, peak
+       entries (ECO 1)
    * - ``smem_sram_256x128``
      - Wrapper over ``fakeram_256x128``
    * - ``smem_clock_gate``
@@ -306,7 +307,8 @@ Resets
 
 Each reset is synchronized by two flip-flops in its own domain and acts
 synchronously, since ASAP7 scan flip-flops have no asynchronous reset. The core
-reset clears pipeline valid bits, the sorter, entries, counters and ``CTRL``.
+reset clears pipeline valid bits, the sorter, entries, counters, the peak
+entries and ``CTRL``.
 SRAM contents, the data registers of the pipeline and the return buffer are not
 reset.
 
@@ -475,6 +477,31 @@ is fixed from run fp-B:
 
 Later RTL changes need a reason from a report, a review or a failing test, and
 they are listed with it in the run records.
+
+ECO 1
+~~~~~
+
+ECO 1 adds the read-only register ``PEAK_ENTRIES`` at 0x28 and takes the
+revision in ``ID[15:8]`` from 0x01 to 0x02 (interface, Peak entries). Software
+needs the peak because ``STATUS[6:4]`` is sampled once per register transfer,
+about a hundred core cycles apart, while an indexed vector holds an entry for
+only *R* + 7 edges.
+
+In ``smem_regs`` the register is three flip-flops in the core domain. Each
+cycle they load the larger of their value and the entries in use, under the
+counter enable, and they clear with the counters. At ``RETURN_DEPTH`` 3 the
+count of busy entries never sets its bit 2, so synthesis keeps two of them. The read multiplexer gains the
+address 0x28. The change touches no other unit, and no path through it is
+longer than the counters' own.
+
+The change is made as an ECO on release 3.0's routed database, and the frozen
+RTL, scripts and tests stay as they are, so that ``make`` still rebuilds that
+database. ``eco/`` holds the RTL, model and testbench patches, which make
+applies to a copy, and the script that writes the resynthesized logic of the
+changed registers onto the database. Its new cells are placed in free sites
+next to their logic and no other cell moves. The new flip-flops join the
+scan chain beside a register on the same leaf of the clock tree. The record of
+release 3.1 gives the size of the change and its sign-off.
 
 Power grid
 ----------

@@ -21,26 +21,9 @@ name = "shift"
 sdc = ["constraints/smem_shift.sdc"]
 
 # COMMITTED VIEWS
-# The hand-off's text views, rebuilt by make handoff
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/smem/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/smem/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/smem/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "views/*.pins"
-built = "build/smem/handoff/*.pins"
-
-[[rebuilt]]
-committed = "views/tech.sha256"
-built = "build/smem/handoff/tech.sha256"
+# views/ holds the hand-off of release 3.1, the ECO 1 database, and
+# signoff/smem_eco1.toml compares it. Release 3.0's own views are those of
+# commit 459756a.
 
 # MACROS
 [[macro]]

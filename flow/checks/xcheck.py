@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True, help="cell models written from Liberty")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--bench", default=BENCH, help="four-state bench")
     parser.add_argument("--cut-reset", choices=["rst_n", "reg_rst_n"], help="fault: leave this synchronized reset undriven")
     args = parser.parse_args()
 
@@ -85,7 +86,7 @@ def main():
 
     # BUILD AND RUN
     simulator = os.path.join(args.work, "xcheck.vvp")
-    build = ["iverilog", "-g2012", "-o", simulator, "-s", "xcheck_tb", *models, stub_file, netlist_path, BENCH]
+    build = ["iverilog", "-g2012", "-o", simulator, "-s", "xcheck_tb", *models, stub_file, netlist_path, args.bench]
     with open(os.path.join(args.work, "build.log"), "w") as log:
         if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             abort(f"iverilog failed, see {log.name}")
