@@ -120,6 +120,9 @@ $(ECO1_DIR)/5_cts_arrivals.txt: $(BUILD_DIR)/5_cts_arrivals.txt
 $(ECO1_FINAL_FILES) &: $(ECO1_DIR)/8_eco.odb $(ECO1_DIR)/5_cts_arrivals.txt $(FINAL_INPUTS)
 	BUILD_DIR=$(ECO1_DIR) $(OPENROAD_CMD) -log $(ECO1_LOG_DIR)/9_final.log flow/final.tcl
 
+$(ECO1_DIR)/9_final.png: $(ECO1_DIR)/9_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(ECO1_LOG_DIR)/9_final_picture.log flow/picture.tcl
+
 $(ECO1_DIR)/9_final.gds: $(ECO1_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CELL_GDS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
