@@ -251,9 +251,9 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off: run signoff-eleventh ended in SIGNOFF PASS as release
-3.0, built from commit 6ad8938's stage inputs, and the sign-off pending list
-is empty.
+The block is signed off: run signoff-twelfth ended in SIGNOFF PASS as release
+3.1, ECO 1 on release 3.0's database (commit 6ad8938's stage inputs), and the
+sign-off pending list is empty. The views are those of the ECO database.
 
 These known weaknesses stand (README, Known weaknesses):
 
@@ -263,11 +263,9 @@ These known weaknesses stand (README, Known weaknesses):
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
 * Clock arrivals estimated at the tree stage move by 36.8 ps across leaf nets
   to the final database (run signoff-eleventh).
-* The worst hold path at SS (+6.3 ps) is a scan link whose capturing clock
-  passes one of two clock-net repair buffers that the Vt step took to RVT.
 * The registers that take several ``seq_mode`` bits and the two behind
   ``seq_stall`` are not placed under their pins. The worst setup path at SS
-  (+26.4 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
+  (+26.7 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
   from the sequencer pins to the gate at the west end of the block.
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
@@ -404,29 +402,29 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-eleventh is
-the release 3.0 sign-off run, signed off, on the stage inputs of commit
-6ad8938. Rows marked derived are computed from the row above them.
+Figures come from the run named in the second column. Run signoff-twelfth is
+the release 3.1 sign-off run, signed off, of ECO 1 on release 3.0's database
+(stage inputs of commit 6ad8938). Rows marked derived are computed from the row above them.
 
 ======================================  ================  ============================================
 Figure                                  Run               Value
 ======================================  ================  ============================================
-Setup WNS, func SS / TT / FF            signoff-eleventh  +26.4 / +136.8 / +190.2 ps
-Hold WNS, func SS / TT / FF             signoff-eleventh  +6.3 / +10.0 / +8.0 ps
-Setup WNS, shift SS                     signoff-eleventh  +311.1 ps
-Mean register arrival (sign-off's)      signoff-eleventh  381 ps at SS, 283 ps at TT, 229 ps at FF
-Port registers from the mean arrival    signoff-eleventh  17.4 ps at SS (sign-off 45.5 ps, plan 30 ps)
-Clock slew at TT (limit 60 ps)          signoff-eleventh  46.3 ps
-Data slew at SS (limit 320 ps)          signoff-eleventh  316.6 ps
-Ports without a buffer                  signoff-eleventh  none
-Workload power at TT, of which SRAMs    signoff-eleventh  98.2 mW, 63.6 mW
+Setup WNS, func SS / TT / FF            signoff-twelfth   +26.7 / +137.1 / +190.4 ps
+Hold WNS, func SS / TT / FF             signoff-twelfth   +13.8 / +13.0 / +9.0 ps
+Setup WNS, shift SS                     signoff-twelfth   +302.2 ps
+Mean register arrival (sign-off's)      signoff-twelfth   380 ps at SS, 283 ps at TT, 228 ps at FF
+Port registers from the mean arrival    signoff-twelfth   16.8 ps at SS (sign-off 45.5 ps, plan 30 ps)
+Clock slew at TT (limit 60 ps)          signoff-twelfth   46.3 ps
+Data slew at SS (limit 320 ps)          signoff-twelfth   316.6 ps
+Ports without a buffer                  signoff-twelfth   none
+Workload power at TT, of which SRAMs    signoff-twelfth   98.2 mW, 63.6 mW
 Supply current per rail at 0.7 V        derived           about 140 mA (from the power above)
-Static IR drop, worst rail              signoff-eleventh  7.5 mV, 1.07%
+Static IR drop, worst rail              signoff-twelfth   7.5 mV, 1.07%
 Chip share of the 3% limit              derived           13.5 mV, 1.93% (3% less the drop above)
-Indexed rate, one block, one round      signoff-eleventh  4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-eleventh  seven of 1,780 flip-flops, one of 50
-Placed cells, cell area, utilization    signoff-eleventh  56,298, 8,614 um2, 50.0%
-SLVT share, RVT cells                   signoff-eleventh  1.62% (own check), 29,955
+Indexed rate, one block, one round      signoff-twelfth   4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-twelfth   five of 1,780 flip-flops, two of 1,781, one of 50
+Placed cells, cell area, utilization    signoff-twelfth   56,345, 8,619 um2, 50.0%
+SLVT share, RVT cells                   signoff-twelfth   1.62% (own check), 29,927
 Output hold optimism of release 2.0     signoff-ninth     143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 3.0       signoff-eleventh  none over 1 ps (handoff-check, 88 items)
+Worst model optimism, release 3.1       signoff-twelfth   none over 1 ps (handoff-check, 88 items)
 ======================================  ================  ============================================

@@ -531,3 +531,42 @@ something.
      - 2,489 at the tree stage
      - 404 at the tree stage (mean register arrival at SS)
      - not taken
+   * - eco1 patch, first route in place
+     - ECO 1 scripts before the incremental global route
+     - routed in place with no violation; 73 new nets open, stopped
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - 0 router violations
+     - not taken
+     - signoff-twelfth
+     - 2,949
+     - not taken
+     - not taken
+   * - signoff-twelfth-base (release 3.0 database, release 3.1 build)
+     - 6ad8938's stage inputs, release 3.0's build folder
+     - ``signoff run --release``, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +6.3 (SS; +8.0 at FF)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,614 (56,298 cells)
+     - signoff-twelfth
+     - 2,949
+     - 381 (mean register arrival at SS), skew 110
+     - 62.8 (mean register arrival at SS)
+   * - signoff-twelfth (release 3.1, ECO 1)
+     - ECO 1 on release 3.0's final database
+     - ``signoff run --release``, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +9.0 (FF; +13.8 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,619 (56,345 cells)
+     - signoff-twelfth
+     - 2,949
+     - 380 (mean register arrival at SS), skew 110
+     - 62.8 (mean register arrival at SS)

@@ -18,3 +18,22 @@ smem,setup_slack_ns,0.026397
 smem,synth_cells,50157
 smem,timed_endpoints,54592
 smem,wire_length_um,773244
+smem_eco1,bench_cycles,3639
+smem_eco1,bench_indexed_cycles_per_vector,4
+smem_eco1,bench_linear_bytes_per_cycle,128
+smem_eco1,bench_linear_load_latency,9
+smem_eco1,cell_area_um2,8618.68
+smem_eco1,core_area_um2,40030.8
+smem_eco1,die_area_um2,41887.8
+smem_eco1,excepted_endpoints,1056
+smem_eco1,exceptions,14
+smem_eco1,hold_slack_ns,0.009028
+smem_eco1,indexed_cycles_per_vector,4
+smem_eco1,linear_gbps,140.814
+smem_eco1,max_delays_ns,0.909
+smem_eco1,period_ns,0.909
+smem_eco1,power_mw,98.2484
+smem_eco1,setup_slack_ns,0.026705
+smem_eco1,synth_cells,50178
+smem_eco1,timed_endpoints,54600
+smem_eco1,wire_length_um,774044
