@@ -53,6 +53,7 @@ NETLIST_LIBS := $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz
   $(LIB_DIR)/fakeram_256x128.lib
 
 define netlist_json
+	@mkdir -p $(dir $(2))
 	yosys -q -p "$(foreach lib,$(NETLIST_LIBS),read_liberty -lib $(lib);) read_verilog $(1); write_json $(2)"
 endef
 
