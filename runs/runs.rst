@@ -570,3 +570,29 @@ something.
      - 2,949
      - 380 (mean register arrival at SS), skew 110
      - 62.8 (mean register arrival at SS)
+   * - signoff-thirteenth-base (release 3.0 database, new machine)
+     - 6833f5a, 8 threads, empty build folder
+     - ``make signoff`` (no ``--release``), SIGNOFF PASS
+     - +31.4
+     - 0
+     - +8.1 (FF; +7.3 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,611 (56,278 cells)
+     - signoff-thirteenth
+     - not taken
+     - 380 (mean register arrival at SS), skew 103
+     - 62.8 (mean register arrival at SS)
+   * - signoff-thirteenth (ECO 1 on that build)
+     - 4c93ddd (ECO folder rule), stage inputs of 6833f5a
+     - ``make signoff-eco1``, SIGNOFF FAIL on rebuilt alone (views are signoff-twelfth's)
+     - +31.7
+     - 0
+     - +8.4 (FF; +17.1 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,616 (56,325 cells)
+     - signoff-thirteenth
+     - 2,929
+     - 379 (mean register arrival at SS), skew 103
+     - 62.8 (mean register arrival at SS)

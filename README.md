@@ -59,7 +59,10 @@ the history of the items it closed.
   neighbour on their leaf clock net, and takes the clock network's RVT cells
   back to LVT). The changed nets are routed in place by the release's routing
   script. Views in `views/` are this database's; `make eco1-handoff-check`
-  passes.
+  passes. A clean build of the release on a new machine (run
+  signoff-thirteenth) passed the base configuration, and ECO 1 failed only
+  `rebuilt`, whose views are this build's; it found a missing folder rule,
+  fixed in commit 4c93ddd.
 * **3.0** (run signoff-eleventh): stage inputs of commit 6ad8938, which
   `make final` still rebuilds from the frozen RTL. Power and area recovery
   (98.2 mW, 8,614 um2), hold repair with delay cells, one leaf level under
@@ -76,7 +79,7 @@ Open items:
   removed gave 365.7 ps on the tree stage's estimate and was not built.
 * Builds differ from the tree stage on. Synthesis to placement is
   byte-identical, but two clean builds give different trees, so only this
-  build's views pass the rebuilt check. The base configuration therefore no
+  build's views pass the rebuilt check (signoff-thirteenth: 3 of 9). The base configuration therefore no
   longer compares views, and ECO 1's does.
 
 Known weaknesses:
