@@ -238,7 +238,7 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CE
 SIGNOFF_CONFIG := signoff/smem.toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-check: check-model check-array check-function check-placed check-early check-targets check-eco1
+check: check-model check-array check-function check-placed check-early check-targets
 	@echo "check: all passed"
 
 check-model:
@@ -247,7 +247,16 @@ check-model:
 # Two blocks behind one sequencer, with and without the sequencer rule
 include tb/array.mk
 
-check-function:
+# The bench, as locked, reads its traces from build/smem_eco1/src/tests/cases,
+# the folder where ECO 1's patched copy once wrote them. The traces are those
+# of tests/cases, so make copies them there before any run of the bench.
+BENCH_CASE_DIR := $(BUILD_ROOT)/smem_eco1/src/tests/cases
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(BENCH_CASE_DIR)
+	rsync -a --delete tests/cases/ $(BENCH_CASE_DIR)/
+
+check-function: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Constraints that match nothing show up as STA warnings in the log.
@@ -374,17 +383,14 @@ sram-clocks: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/sram_clocks
 
 include flow/handoff.mk
 -include formal/formal.mk
-include eco/eco1/eco1.mk
 
 # SIGN-OFF
 # Every stage to the GDS and views, the whole sign-off run in both modes, and
-# the own checks on the final netlist and GDS, for release 3.0's database and
-# then for ECO 1 on it.
+# the own checks on the final netlist and GDS.
 .PHONY: signoff
-signoff: final handoff
+signoff: final handoff bench-cases
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
-	$(MAKE) signoff-eco1
 
 # POWER AND AREA BY CLASS
 # Sign-off's instance table at TT, split into the clock network, registers,

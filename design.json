@@ -57,7 +57,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=mixed",
-      "+test=workload"
+      "+test=workload",
+      "+test=peak"
     ]
   },
   "spec": "doc/interface.rst",

@@ -467,12 +467,15 @@ plan, while at depth 3 it does not. ``PEAK_ENTRIES[2]`` therefore always reads
 0, and a peak of 2 shows that two entries were in use at once, not whether a
 third one was wanted.
 
-The register was added by ECO 1, together with revision 0x02 in ``ID[15:8]``
-(0x534D0203 at ``RETURN_DEPTH`` 3). ``STATUS[6:4]`` is sampled only when the
-core performs an access, and a register transfer takes 4 to 6 ``reg_clk``
-cycles each way, 90 to 130 core cycles, against 4 to 5 cycles for an indexed
-vector. Software therefore cannot tell from ``STATUS`` how many entries a
-workload keeps in use, and the peak gives that figure.
+The register came in as ECO 1 on release 3.0, a metal change on that
+release's routed database (release 3.1), together with revision 0x02 in
+``ID[15:8]`` (0x534D0203 at ``RETURN_DEPTH`` 3). It is in the RTL from release
+4.0, which keeps revision 0x02, since its function is release 3.1's.
+``STATUS[6:4]`` is sampled only when the core performs an access, and a
+register transfer takes 4 to 6 ``reg_clk`` cycles each way, 90 to 130 core
+cycles, against 4 to 5 cycles for an indexed vector. Software therefore cannot
+tell from ``STATUS`` how many entries a workload keeps in use, and the peak
+gives that figure.
 
 Scan
 ----

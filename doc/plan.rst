@@ -41,7 +41,7 @@ Units
      - Bank input register (F3 side), clock gates, SRAM wrapper
    * - ``smem_regs``
      - Register port, clock crossing, control register, counters, peak
-       entries (ECO 1)
+       entries
    * - ``smem_sram_256x128``
      - Wrapper over ``fakeram_256x128``
    * - ``smem_clock_gate``
@@ -490,18 +490,15 @@ only *R* + 7 edges.
 In ``smem_regs`` the register is three flip-flops in the core domain. Each
 cycle they load the larger of their value and the entries in use, under the
 counter enable, and they clear with the counters. At ``RETURN_DEPTH`` 3 the
-count of busy entries never sets its bit 2, so synthesis keeps two of them. The read multiplexer gains the
-address 0x28. The change touches no other unit, and no path through it is
-longer than the counters' own.
+count of busy entries never sets its bit 2, so synthesis keeps two of them. The
+read multiplexer gains the address 0x28. The change touches no other unit, and
+no path through it is longer than the counters' own.
 
-The change is made as an ECO on release 3.0's routed database, and the frozen
-RTL, scripts and tests stay as they are, so that ``make`` still rebuilds that
-database. ``eco/`` holds the RTL, model and testbench patches, which make
-applies to a copy, and the script that writes the resynthesized logic of the
-changed registers onto the database. Its new cells are placed in free sites
-next to their logic and no other cell moves. The new flip-flops join the
-scan chain beside a register on the same leaf of the clock tree. The record of
-release 3.1 gives the size of the change and its sign-off.
+Release 3.1 made the change as an ECO on release 3.0's routed database: 73
+cells added, 26 removed, none moved (record of release 3.1). From release 4.0
+the change is in the RTL, the model, the bench and the traces, and is the only
+change to the frozen RTL since release 3.0; its reason is ECO 1. Release 3.1
+itself is built from commit 87c0b06.
 
 Power grid
 ----------

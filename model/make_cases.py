@@ -5,7 +5,7 @@ from pathlib import Path
 
 from smem_model import (
     ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, ERROR_COUNT, ID, IDLE, INDEXED,
-    IRREGULAR_COUNT, LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, RESERVED, ROUND_COUNT, STALL_COUNT,
+    IRREGULAR_COUNT, LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT, STALL_COUNT,
     STATUS, WORD_MASK, Inputs, Sequencer, SmemModel, select_rounds,
 )
 
@@ -123,9 +123,11 @@ class Trace:
     def clear_counters(self):
         self.write(CTRL, self.model.ctrl | CTRL_CLEAR)
 
-    def read_counters(self):
-        return {a: self.read(a) for a in (LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT,
-                                          STALL_COUNT, ERROR_COUNT)}
+    def read_counters(self, peak=True):
+        addresses = [LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT, ERROR_COUNT]
+        if peak:
+            addresses.append(PEAK_ENTRIES)
+        return {a: self.read(a) for a in addresses}
 
     def note(self, **fields):
         self.notes.setdefault(self.cycle, {}).update(fields)
@@ -472,6 +474,19 @@ def random_traffic(t, count, pool_size=None, weights=(2, 4, 2, 4, 1)):
             present_kind(t, kind)
 
 
+LANE_BINS = [1280 + 9 * p for p in range(LANES)]
+
+
+def peak_pair(t):
+    """Take two one-round vectors back to back, which holds two entries at once where the depth allows."""
+    t.indexed(LANE_BINS)
+    t.indexed(LANE_BINS)
+    t.drain()
+    peak = t.read(PEAK_ENTRIES)
+    assert peak == min(2, t.depth)
+    return peak
+
+
 def reset_case(t, delay, length, traffic):
     t.write(CTRL, CTRL_ENABLE | CTRL_GATES)
     t.stream(STREAM_CONTROL, CTRL_ENABLE | CTRL_GATES, CTRL_ENABLE)
@@ -516,6 +531,20 @@ def scenario_core_reset(t):
         reset_case(t, delay, 6, waiting)
     reset_case(t, 14, 5, mixed)
 
+    # The reset falls while a pair holds two entries, and one vector follows it.
+    t.clear_counters()
+    peak_pair(t)
+    t.reset(8, 5)
+    t.indexed(LANE_BINS)
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 0
+    assert t.read(CTRL) == CTRL_ENABLE
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 1
+    t.read_counters()
+
 
 def scenario_reg_reset(t):
     t.fill()
@@ -531,9 +560,24 @@ def scenario_reg_reset(t):
     t.readback()
     t.read_counters()
 
+    # The peak is raised before the register resets, and the traffic under them never has two entries in use.
+    t.clear_counters()
+    peak = peak_pair(t)
+    t.note(stream=(STREAM_CONTROL, CTRL_ENABLE, CTRL_ENABLE))
+    t.mark("reg_reset", True)
+    t.idle(1)
+    t.mark("reg_reset", False)
+    for _ in range(160):
+        present_kind(t, t.rng.choice(("linear", "even", "indexed", "idle")))
+        t.drain()
+    assert t.read(PEAK_ENTRIES) == peak
+    t.read_counters()
 
-UNMAPPED = (0x01, 0x02, 0x03, 0x05, 0x0C, 0x0D, 0x0E, 0x11, 0x26, 0x28, 0x2C, 0x40, 0x80, 0x84, 0xC4, 0xFC, 0xFF)
-READ_ONLY = (ID, STATUS, LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT, ERROR_COUNT)
+
+UNMAPPED = (0x01, 0x02, 0x03, 0x05, 0x0C, 0x0D, 0x0E, 0x11, 0x26, 0x29, 0x2A, 0x2B, 0x2C, 0x30, 0x40, 0x68, 0x80,
+            0x84, 0xA8, 0xC4, 0xFC, 0xFF)
+READ_ONLY = (ID, STATUS, LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT, ERROR_COUNT,
+             PEAK_ENTRIES)
 
 
 def every_counter_traffic(t, repeat=1):
@@ -550,7 +594,7 @@ def scenario_registers(t):
     rng = t.rng
     t.fill()
     t.clear_counters()
-    assert t.read(ID) >> 8 == 0x534D01
+    assert t.read(ID) >> 8 == 0x534D02
     t.read(CTRL)
     t.read(STATUS)
     t.read_counters()
@@ -579,6 +623,30 @@ def scenario_registers(t):
         t.write(CTRL, value)
         t.read(CTRL)
         t.read_counters()
+
+    # peak entries
+    t.clear_counters()
+    assert t.read(PEAK_ENTRIES) == 0
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 1
+    t.write(CTRL, CTRL_GATES)
+    t.indexed(LANE_BINS)
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 1
+    t.write(CTRL, CTRL_ENABLE)
+    assert t.read(PEAK_ENTRIES) == 1
+    peak = peak_pair(t)
+    for value in (0, CTRL_CLEAR, 7, WORD_MASK):
+        t.write(PEAK_ENTRIES, value)
+        assert t.read(PEAK_ENTRIES) == peak
+    t.write(CTRL, CTRL_CLEAR)
+    assert t.read(PEAK_ENTRIES) == 0
+    every_counter_traffic(t)
+    assert t.read(PEAK_ENTRIES) == 0
+    t.write(PEAK_ENTRIES, 7)
+    assert t.read(PEAK_ENTRIES) == 0
 
     t.write(CTRL, CTRL_ENABLE)
     t.stream(STREAM_STATUS)
@@ -639,7 +707,8 @@ def scenario_workload(t):
             t.indexed(bins, store=ALL)
     t.stream_end()
     t.drain()
-    t.read_counters()
+    # The power run and the release figures use this trace, so it leaves the peak unread.
+    t.read_counters(peak=False)
 
 
 def scenario_mixed(t):

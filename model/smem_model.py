@@ -20,8 +20,9 @@ ROUND_COUNT = 0x18
 MERGE_COUNT = 0x1C
 STALL_COUNT = 0x20
 ERROR_COUNT = 0x24
+PEAK_ENTRIES = 0x28
 COUNTERS = (LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT, ERROR_COUNT)
-ID_PREFIX = 0x534D01
+ID_PREFIX = 0x534D02
 CTRL_RESET = 0x1
 CTRL_ENABLE = 0x1
 CTRL_CLEAR = 0x2
@@ -242,6 +243,7 @@ class SmemModel:
         self.inflight = []
         self.ctrl = CTRL_RESET
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.peak = 0
 
     @property
     def in_reset(self):
@@ -285,6 +287,8 @@ class SmemModel:
         return sum(1 for entry in self.entries if entry[1] is None or entry[1] >= edge)
 
     def _edge(self, edge, inputs, before):
+        if self.ctrl & CTRL_ENABLE:
+            self.peak = max(self.peak, before.entries)
         if before.stall:
             self._count(STALL_COUNT)
         if inputs.mode == RESERVED and not before.stall:
@@ -376,6 +380,8 @@ class SmemModel:
             return self.ctrl
         if address == STATUS:
             return self.output.status
+        if address == PEAK_ENTRIES:
+            return self.peak
         return self.counters.get(address, 0)
 
     def reg_write(self, address, data):
@@ -384,6 +390,7 @@ class SmemModel:
             self.ctrl = data & (CTRL_ENABLE | CTRL_GATES)
             if data & CTRL_CLEAR:
                 self.counters = dict.fromkeys(COUNTERS, 0)
+                self.peak = 0
 
 
 class Sequencer:

@@ -6,7 +6,7 @@ import pytest
 import make_cases
 from smem_model import (
     ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, ERROR_COUNT, ID, INDEXED, IRREGULAR_COUNT,
-    LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, RESERVED, ROUND_COUNT, STALL_COUNT, STATUS, UNKNOWN,
+    LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT, STALL_COUNT, STATUS, UNKNOWN,
     ArraySequencer, Inputs, Sequencer, SmemModel, merge_groups, perform_in_lane_order, perform_in_rounds, select_rounds,
 )
 
@@ -379,7 +379,7 @@ def test_reset_clears_counters_and_control():
 
 def test_register_map():
     model, sequencer = started(depth=3)
-    assert sequencer.register(ID) == 0x534D0103
+    assert sequencer.register(ID) == 0x534D0203
     assert sequencer.register(0x0C) == 0
     assert sequencer.register(0xFC) == 0
     sequencer.present(one_bank_rows(3))
@@ -399,6 +399,49 @@ def test_register_map():
     sequencer.register(CTRL, CTRL_ENABLE | CTRL_CLEAR | CTRL_GATES)
     assert sequencer.register(CTRL) == CTRL_ENABLE | CTRL_GATES
     assert all(sequencer.register(a) == 0 for a in (LINEAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT))
+
+
+def test_peak_entries():
+    model, sequencer = started(depth=3)
+    assert sequencer.register(PEAK_ENTRIES) == 0
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 1
+    sequencer.register(PEAK_ENTRIES, 7)
+    assert sequencer.register(PEAK_ENTRIES) == 1
+
+    # counting off holds the peak
+    sequencer.register(CTRL, 0)
+    for row in range(4):
+        sequencer.present(bins_vector(row))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 1
+    sequencer.register(CTRL, CTRL_ENABLE)
+    for row in range(4):
+        sequencer.present(bins_vector(row))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 2
+
+    # the clear, then the core reset
+    sequencer.register(CTRL, CTRL_CLEAR | CTRL_ENABLE)
+    assert sequencer.register(PEAK_ENTRIES) == 0
+    sequencer.present(bins_vector(0))
+    sequencer.present(bins_vector(1))
+    sequencer.reset_plan = {model.cycle + 2: 0, model.cycle + 8: 1}
+    sequencer.idle(20)
+    assert sequencer.register(PEAK_ENTRIES) == 0
+
+
+def test_peak_entries_follow_status():
+    model, sequencer = started(depth=2)
+    start = model.cycle
+    for row in range(6):
+        sequencer.present(bins_vector(row))
+        sequencer.idle(row % 3)
+    sequencer.drain()
+    counts = [entry["output"].entries for entry in sequencer.log if entry["cycle"] >= start]
+    assert max(counts) == 2
+    assert sequencer.register(PEAK_ENTRIES) == 2
 
 
 def test_case_files_are_current():

@@ -21,9 +21,9 @@ name = "shift"
 sdc = ["constraints/smem_shift.sdc"]
 
 # COMMITTED VIEWS
-# views/ holds the hand-off of release 3.1, the ECO 1 database, and
-# signoff/smem_eco1.toml compares it. Release 3.0's own views are those of
-# commit 459756a.
+# views/ holds the hand-off of release 3.1, ECO 1 on release 3.0, built from
+# commit 87c0b06; it is compared again once this build writes its own. Release
+# 3.0's own views are those of commit 459756a.
 
 # MACROS
 [[macro]]

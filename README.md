@@ -14,12 +14,17 @@ in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz.
 
 The block is **signed off** as release 3.1: run signoff-twelfth (record
 `runs/signoff-twelfth.rst`) ended in SIGNOFF PASS under `signoff run
---release` for ECO 1 (`signoff/smem_eco1.toml`), and release 3.0's own
+--release` for ECO 1 (its configuration at commit 87c0b06), and release 3.0's own
 configuration (`signoff/smem.toml`) passed `--release` on the same build.
 ECO 1 adds the register `PEAK_ENTRIES` and revision 0x02 in `ID`
 (`doc/interface.rst`, Peak entries) as a change on release 3.0's routed
 database: 73 cells added, 26 removed, 2 clock buffers taken back to LVT, none
 moved, 217 nets routed again. `signoff/pending` is empty.
+
+Release 4.0, a new base, is under way on main: ECO 1 is now in the RTL, the
+model, the bench and the traces (`ID` keeps revision 0x02), and spare cells
+and a shorter clock tree are to follow. Until it is signed off, the figures
+below are release 3.1's, and main's `make signoff` builds the new base.
 
 ## Targets and results
 
@@ -50,16 +55,13 @@ the history of the items it closed.
 
 ## Releases
 
-* **3.1** (run signoff-twelfth): ECO 1 on release 3.0's final database,
-  built by `make eco1` from the ECO inputs of commit ae66178 on top of
-  release 3.0's build. `eco/eco1/` holds the RTL, model and bench patches,
-  `cones.py` (the resynthesized logic of the changed registers as a patch)
-  and `patch.tcl` (writes it onto the database by query, places new cells in
-  free sites next to their logic, stitches the new scan flip-flops beside a
-  neighbour on their leaf clock net, and takes the clock network's RVT cells
-  back to LVT). The changed nets are routed in place by the release's routing
-  script. Views in `views/` are this database's; `make eco1-handoff-check`
-  passes. A clean build of the release on a new machine (run
+* **3.1** (run signoff-twelfth): ECO 1 on release 3.0's final database.
+  Commit 87c0b06 builds it: its `make signoff` builds release 3.0 and then
+  ECO 1 (`make eco1`), whose `eco/eco1/` holds the patches and the script that
+  writes the resynthesized logic onto the database by query, places the new
+  cells in free sites, stitches the new scan flip-flops beside a neighbour on
+  their leaf and takes the clock network's RVT cells back to LVT. Views in
+  `views/` are this database's. A clean build of the release on a new machine (run
   signoff-thirteenth) passed the base configuration, and ECO 1 failed only
   `rebuilt`, whose views are this build's; it found a missing folder rule,
   fixed in commit 4c93ddd.
@@ -91,6 +93,9 @@ Known weaknesses:
   proof (`make formal-retbuf`) shows that no delivery reads the words it
   corrupts.
 * Data slew at SS is 316.6 ps against 320 ps.
+* The bench, as locked, reads its traces from `build/smem_eco1/src/tests/cases`,
+  where ECO 1's patched copy wrote them; `make` copies `tests/cases` there
+  (`bench-cases`) before every run of the bench.
 * SRAM timing rests on a typical-only abstract; SRAM figures are estimates.
   drc ran on 87 of the die's 435 windows, as sign-off draws them.
 * The ECO's changed registers are named from the RTL change (ABC restructures
@@ -117,15 +122,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the two-block bench of the sequencer rule, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks on the RTL and on
-the ECO 1 copy, the flow through placement with its own checks, and `signoff
+the flow through placement with its own checks, and `signoff
 run --early` on the placed database.
 
-`make signoff` builds release 3.0's database from the frozen RTL (`make
-final`, stages `synth` to `final`), then ECO 1 (`make eco1`), and runs the own
-checks and sign-off on both. ECO 1's targets: `eco1-source` (the patched copy
-in `build/smem_eco1/src`), `eco1-synth`, `eco1` (patched, routed and final
-database with GDS), `eco1-handoff`, `eco1-views`, `eco1-handoff-check`,
-`eco1-own-checks` and `eco1-clock-report`. Other targets: `handoff`,
+`make signoff` builds the database from the RTL (`make final`, stages
+`synth` to `final`), the hand-off, and runs the own checks and sign-off. Other
+targets: `handoff`,
 `own-checks`, `own-checks-fault`, `sram-clocks`, `power-breakdown`, `model`
 and `rate`. `NUM_THREADS` (8), `RETURN_DEPTH` (3) and `FLOORPLAN` (B) can be
 set on the command line; stages rerun when the content of their inputs or the
@@ -133,8 +135,7 @@ thread count changes. Run one make at a time in a build folder.
 
 | Folder | Content |
 |---|---|
-| `rtl/`, `tb/`, `model/`, `tests/` | frozen RTL, testbenches, reference model, cases and own-check benches |
-| `eco/eco1/` | ECO 1: RTL, model and bench patches, patch writer and database scripts |
+| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbenches, reference model, cases and own-check benches |
 | `constraints/`, `flow/` | SDC by mode; technology, synthesis, stage, hand-off and check scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/`, `views/`, `runs/` | specification and notes; committed hand-off views; runs and records |
