@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 	$(OPENROAD) flow/pdn.tcl
 
 # PLACEMENT
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/place.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png $(BUILD_DIR)/4_congestion.png
 
@@ -112,6 +112,7 @@ $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/place.tcl
+	$(OPENROAD_CMD) -log $(LOG_DIR)/4_place_repair.log flow/place_repair.tcl
 
 # LAYOUT PICTURES
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl

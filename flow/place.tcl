@@ -126,23 +126,7 @@ foreach entry $port_registers {
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
-# REPAIR AND LEGALIZATION
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 20
-detailed_placement
-check_placement -verbose
-
-# Buffers from repair join the supply nets.
-global_connect
-
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
-report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == output"]
-
-write_db $build_dir/4_place.odb
+# OpenROAD 26Q2 crashed in the next repair_design (signal 11 in
+# RepairDesign::repairDriver) once the chains were stitched in the same session,
+# so repair and legalization start from a database of their own.
+write_db $build_dir/4_place_global.odb
