@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 	$(OPENROAD) flow/pdn.tcl
 
 # PLACEMENT
-PLACE_INPUTS := flow/place.tcl flow/place_repair.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/place.tcl flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png $(BUILD_DIR)/4_congestion.png
 
@@ -269,7 +269,8 @@ check-placed: $(BUILD_DIR)/4_place.odb
 check-early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out $(SIGNOFF_OUT)/early
 
-# The target check must also fail on a pin file with two pins swapped.
+# The target check must also fail on a pin file with two pins swapped, and on
+# a copy of the placed design without its spare cells (chains joined round them).
 check-targets: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOG_DIR)
 	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=flow/pins/smem.pins \
@@ -279,6 +280,14 @@ check-targets: $(BUILD_DIR)/4_place.odb
 	! FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=$(BUILD_DIR)/swapped.pins \
 	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_swapped.log flow/check_targets.tcl
 	grep -q 'FAIL pins/order/S' $(LOG_DIR)/check_targets_swapped.log
+	CHECK_DB=$(BUILD_DIR)/4_place.odb STRIPPED_DB=$(BUILD_DIR)/4_place_no_spares.odb \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/strip_spares.log flow/checks/strip_spares.tcl
+	! FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place_no_spares.odb PINS=flow/pins/smem.pins \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_no_spares.log flow/check_targets.tcl
+	grep -q 'FAIL spares/groups' $(LOG_DIR)/check_targets_no_spares.log
+	grep -q 'FAIL spares/distance' $(LOG_DIR)/check_targets_no_spares.log
+	grep -q 'FAIL spares/scan' $(LOG_DIR)/check_targets_no_spares.log
+	! grep -q 'FAIL scan/' $(LOG_DIR)/check_targets_no_spares.log
 
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)

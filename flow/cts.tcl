@@ -38,9 +38,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
-# SRAM CLOCK GATES OFF THE TREE
-# Each SRAM has a clock gate of its own. The gates are kept out of the tree
-# build and hung on the finished tree at an earlier point below.
+# SRAM CLOCK GATES
+# Each SRAM has a clock gate of its own. The gates join the tree as sinks, and
+# are hung at an earlier point of it once the branches are balanced.
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -48,11 +48,10 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal]} {
       set gate [$iterm getInst]
       lappend sram_gates [list $gate $inst]
-      [$gate findITerm CLK] disconnect
     }
   }
 }
-puts "SRAM clock gates taken off the tree: [llength $sram_gates]"
+puts "SRAM clock gates: [llength $sram_gates]"
 
 # An ICGx1 drove the SRAM clock pin (25 fF) over the bank channel at 437 ps
 # slew. Each gate becomes an ICGx4 and moves 3 um outside the macro edge
@@ -77,70 +76,13 @@ foreach entry $sram_gates {
 }
 
 # CLOCK TREES
-# SLVT buffers cut the insertion delay, and with it the derated spread that
-# hold must cover where branches part; they are a few hundred cells.
-# Clustered by capacitance alone, a leaf of the lane-1 address stage spanned
-# 44 um, and its far register's clock pin reached 68.9 ps at TT once routed
-# (60 ps allowed). Leaves are held to 30 um and 24 registers.
-# Without dummy loads: the builder placed 1,051 of them (149 um2, 0.9 mW at
-# TT), and the branches are balanced below by delay at their inputs instead.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  -dont_use_dummy_load -repair_clock_nets
-
-set_propagated_clock [all_clocks]
-
-# LEAF BUFFERS
-# The builder leaves some leaf buffers at their sub-region centre, up to 45 um
-# from their registers, and the leaf wire then runs on M2 and M3 at 129 ps slew
-# (60 ps allowed at TT). Each buffer that drives registers, and the dummy loads
-# beside it, move to the centroid of those registers; legalization follows at
-# the end of the stage.
-set moved 0
-set longest 0.0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set registers 0
-  set dummies {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr registers
-    } elseif {[string match clkload* [$inst getName]]} {
-      lappend dummies $inst
-    }
-  }
-  if {$registers == 0} continue
-  set centre_x [expr {int($sum_x / $registers)}]
-  set centre_y [expr {int($sum_y / $registers)}]
-  set buffer [$driver getInst]
-  lassign [$buffer getLocation] x y
-  set longest [expr {max($longest, (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu))}]
-  foreach inst [concat [list $buffer] $dummies] {
-    $inst setLocation $centre_x $centre_y
-  }
-  incr moved
-}
-puts [format "Leaf buffers moved to their registers: %d, farthest %.1f um" $moved $longest]
-
-# LONG LEAVES
-# The router takes a leaf over M2 and M3, where the wire's resistance sets the
-# slew. Two leaves whose registers spread over 42 and 58 um reached 72 and
-# 68 ps at TT once routed (about 28 ps here), while every leaf under 30 um
-# stayed under 32 ps. A leaf wider than 30 um is cut at the widest gap between
-# its registers, again and again, until each group spans 25 um at most. Each
-# group gets a copy of the leaf buffer on the same input net, at the group's
-# centroid. Cutting at gaps keeps a group from reaching across an SRAM, where
-# a leaf wire has to run round the macro on M2 and M3 (58.5 ps at TT on one
-# register 27 um from its group when groups were cut by count).
+# The tree is built here rather than by clock_tree_synthesis, whose H-tree,
+# delay buffers and root at the die's middle gave about 400 ps of insertion.
+# Registers are cut into leaves of at most 24 within 25 um, each driven by a
+# BUFx4 at its centroid. The clock gates and the ungated leaves are reached from
+# the pin by a trunk of BUFx16f and a tree of BUFx12 that splits its sinks four
+# ways by count at each level. Wider leaves broke the clock slew limit at TT
+# once routed (68.9 ps on a 44 um leaf).
 proc register_span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -184,12 +126,24 @@ proc cut_groups {points limit {max_count 0}} {
                 [cut_groups [lrange $sorted $cut+1 end] $limit $max_count]]
 }
 
-set leaf_span [expr {30.0 * $dbu}]
 set group_span [expr {25.0 * $dbu}]
-set long_leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set node_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc new_clock_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc register_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -198,40 +152,60 @@ foreach net [$block getNets] {
       lappend points [list $iterm $x $y]
     }
   }
-  if {[llength $points] > 1 && [register_span $points] > $leaf_span} {
-    lappend long_leaves [list $net $points]
-  }
+  return $points
 }
 
-set copies 0
-foreach leaf $long_leaves {
-  lassign $leaf net points
-  set buffer [[$net getFirstOutput] getInst]
-  set input_net [[$buffer findITerm A] getNet]
-  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [cut_groups $points $group_span]]
-
-  lassign [centroid [lindex $groups 0]] centre_x centre_y
-  $buffer setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
-  foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$copies]
-    set copy_net [odb::dbNet_create $block clknet_split_$copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $copy_net
+# UNGATED LEAVES
+# Spare flip-flops lie alone, one in each spare group. Each joins the nearest
+# ungated leaf of its clock within 30 um, so that it adds no branch to balance,
+# and only one farther out gets a leaf of its own.
+set free_leaves 0
+set spares_joined 0
+foreach port {clk reg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set points {}
+  set spares {}
+  foreach point [register_points $port_net] {
+    [lindex $point 0] disconnect
+    if {[string match spare_* [[[lindex $point 0] getInst] getName]]} {
+      lappend spares $point
+    } else {
+      lappend points $point
     }
-    lassign [centroid $group] centre_x centre_y
-    $copy setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
-    $copy setPlacementStatus PLACED
-    incr copies
   }
-  puts [format "  %-48s %2d registers over %5.1f um in %d leaves" [$net getName] [llength $points] \
-    [expr {[register_span $points] / double($dbu)}] [llength $groups]]
+  set leaves {}
+  foreach group [cut_groups $points $group_span 24] {
+    lassign [centroid $group] x y
+    set leaf_net [new_clock_buffer $leaf_master clkbuf_free_$free_leaves $port_net $x $y]
+    foreach point $group {
+      [lindex $point 0] connect $leaf_net
+    }
+    lappend leaves [list $leaf_net $x $y]
+    incr free_leaves
+  }
+  foreach point $spares {
+    lassign $point iterm x y
+    set best ""
+    set best_distance [expr {30.0 * $dbu}]
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance <= $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best [new_clock_buffer $leaf_master clkbuf_free_$free_leaves $port_net $x $y]
+      lappend leaves [list $best $x $y]
+      incr free_leaves
+    } else {
+      incr spares_joined
+    }
+    $iterm connect $best
+  }
 }
-puts "Long leaves split: [llength $long_leaves], leaf buffers added: $copies"
+puts "Ungated leaves: $free_leaves, spare flip-flops on an existing leaf: $spares_joined"
 
 # GATED BRANCHES
 # The builder gives each clock gate's 128 to 137 registers, which lie within
@@ -271,8 +245,8 @@ proc gated_subtree {net} {
   return [list $registers $buffers $nets]
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set gate_sizes {3 ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 9 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
+set gate_sizes {1 ICGx1_ASAP7_75t_L 2 ICGx2_ASAP7_75t_L 3 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
+set gate_copies 0
 set gated_leaves 0
 set removed_buffers 0
 foreach inst [$block getInsts] {
@@ -281,7 +255,7 @@ foreach inst [$block getInsts] {
   if {$gated_net eq "NULL"} continue
   # A branch with a load other than buffers and registers keeps its tree.
   lassign [gated_subtree $gated_net] registers buffers nets
-  if {![llength $buffers] || ![llength $registers]} continue
+  if {![llength $registers]} continue
   set points {}
   foreach iterm $registers {
     lassign [$iterm getAvgXY] found x y
@@ -296,35 +270,153 @@ foreach inst [$block getInsts] {
   }
   incr removed_buffers [llength $buffers]
   set groups [cut_groups $points $group_span 24]
+  set leaves {}
   foreach group $groups {
+    lassign [centroid $group] centre_x centre_y
     set leaf [odb::dbInst_create $block $leaf_master clkbuf_gated_$gated_leaves]
     set leaf_net [odb::dbNet_create $block clknet_gated_$gated_leaves]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $gated_net
     [$leaf findITerm Y] connect $leaf_net
     foreach point $group {
       [lindex $point 0] connect $leaf_net
     }
-    lassign [centroid $group] centre_x centre_y
-    $leaf setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $leaf setLocation [expr {int($centre_x - [$leaf_master getWidth] / 2)}] [expr {int($centre_y - [$leaf_master getHeight] / 2)}]
     $leaf setPlacementStatus PLACED
+    lappend leaves [list [$leaf findITerm A] $centre_x $centre_y]
     incr gated_leaves
   }
-  foreach {limit master} $gate_sizes {
-    if {[llength $groups] <= $limit} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      break
+  # An ICG's output slews about 3.4 ps for each fF, and one gate whose leaves
+  # spread over 60 um gave 130 ps at their inputs and a 108 ps leaf stage. The
+  # leaves are therefore taken four at a time within 20 um, and each such group
+  # gets a copy of the gate, on the same enable and test enable, at its centroid.
+  set copies [cut_groups $leaves [expr {20.0 * $dbu}] 4]
+  set enable [[$inst findITerm ENA] getNet]
+  set test_enable [[$inst findITerm SE] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set copy_index 0
+  foreach copy $copies {
+    if {$copy_index == 0} {
+      set gate $inst
+      set gate_net $gated_net
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$copy_index"]
+      [$gate findITerm ENA] connect $enable
+      [$gate findITerm SE] connect $test_enable
+      [$gate findITerm CLK] connect $clock
+      set gate_net [odb::dbNet_create $block "[$gated_net getName]_copy_$copy_index"]
+      [$gate findITerm GCLK] connect $gate_net
+      incr gate_copies
+    }
+    $gate_net setSigType CLOCK
+    foreach leaf $copy {
+      [lindex $leaf 0] connect $gate_net
+    }
+    foreach {limit master} $gate_sizes {
+      if {[llength $copy] <= $limit} {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+    lassign [centroid $copy] centre_x centre_y
+    $gate setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $gate setPlacementStatus PLACED
+    incr copy_index
+  }
+}
+puts "Gated branches rebuilt: $removed_buffers buffers removed, $gated_leaves leaf buffers placed, $gate_copies gate copies"
+
+
+# TOP TREE
+# Sinks are the gates' clock pins and the ungated leaves' inputs. Each node
+# halves its sinks by count across their wider side, twice, and drives them
+# itself once they are 24 or fewer.
+proc split_points {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+set ::top_nodes 0
+proc build_node {points input_net level} {
+  set name clkbuf_top_${level}_$::top_nodes
+  incr ::top_nodes
+  lassign [centroid $points] x y
+  set master [expr {$level == 0 ? $::trunk_master : $::node_master}]
+  set net [new_clock_buffer $master $name $input_net $x $y]
+  if {[llength $points] <= 24} {
+    foreach point $points {
+      [lindex $point 0] connect $net
+    }
+    return
+  }
+  set parts {}
+  foreach half [split_points $points] {
+    lappend parts {*}[split_points $half]
+  }
+  foreach part $parts {
+    if {[llength $part]} {
+      build_node $part $net [expr {$level + 1}]
     }
   }
 }
-puts "Gated branches rebuilt: $removed_buffers buffers removed, $gated_leaves leaf buffers placed"
+
+# TRUNK
+# From a buffer at the pin to the root at the sinks' centroid, along an L, with
+# a buffer every 100 um. The port's driver sees one buffer's input.
+foreach port {clk reg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set points {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+    $iterm disconnect
+  }
+  lassign [centroid $points] root_x root_y
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {max([$pin_box xMax], [[$block getCoreArea] xMin]) + 1.0 * $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  set net [new_clock_buffer $trunk_master clkbuf_trunk_${port}_0 $port_net $x $y]
+  set trunk_step [expr {100.0 * $dbu}]
+  set trunk 1
+  set remaining [expr {abs($root_y - $y) + abs($root_x - $x)}]
+  while {$remaining > $trunk_step * 1.2} {
+    set dy [expr {abs($root_y - $y)}]
+    if {$dy > 0} {
+      set move [expr {min($dy, $trunk_step)}]
+      set y [expr {$y + ($root_y > $y ? $move : -$move)}]
+      set left [expr {$trunk_step - $move}]
+      set x [expr {$x + min($left, abs($root_x - $x)) * ($root_x > $x ? 1 : -1)}]
+    } else {
+      set x [expr {$x + $trunk_step * ($root_x > $x ? 1 : -1)}]
+    }
+    set net [new_clock_buffer $trunk_master clkbuf_trunk_${port}_$trunk $net $x $y]
+    incr trunk
+    set remaining [expr {abs($root_y - $y) + abs($root_x - $x)}]
+  }
+  build_node $points $net 0
+  puts [format "Clock %s: trunk of %d buffers to the root at %.1f %.1f um, %d sinks" $port $trunk \
+    [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] [llength $points]]
+}
+puts "Top tree buffers: $::top_nodes"
+set_propagated_clock [all_clocks]
+
+# The SRAM gates leave the tree until the branches are balanced, and are then
+# hung where their lead comes out right, starting from the node they got here.
+foreach entry $sram_gates {
+  set clock_pin [[lindex $entry 0] findITerm CLK]
+  set sram_home([lindex $entry 0]) [$clock_pin getNet]
+  $clock_pin disconnect
+}
 
 # LONG CLOCK WIRES
-# One builder net drove ten branch points across 100 um. Global route took
-# its wire to one of them from 6 ps to 68 ps, and leaf arrivals spread by
-# 98 ps from this stage's estimate. With clock wires over 60 um buffered
-# before the branches are balanced, the spread was 56 ps.
-repair_clock_nets -max_wire_length 60
+# Only wires beyond the trunk's 100 um step are buffered. At 80 um the repair
+# put a buffer into the trunk, 40 ps ahead of every register.
+repair_clock_nets -max_wire_length 130
 
 # SCAN ORDER
 source $flow_dir/scan_order.tcl
@@ -369,10 +461,11 @@ proc mean_arrival {net} {
 }
 
 # BRANCH BALANCING
-# The tree builder treats the 89 clock gates as macro sinks and balances them
-# against the free registers only coarsely: the gated branches land up to 80 ps
-# apart while each branch is within 10 ps. Every branch (a clock gate, or a leaf
-# buffer that drives registers) is delayed at its input to the latest branch.
+# Branches (a clock gate, or a leaf buffer that drives registers) differ in the
+# tree's wire lengths, and the ungated leaves lack the gate's stage. Every
+# branch earlier than the 75th percentile of the branches' mean arrivals is
+# delayed at its input to it. Balanced to the latest instead, the mean arrival
+# rose by about 30 ps and the delay buffers from 460 to 1,230.
 set clk_net [[$block findBTerm clk] getNet]
 set ::tree_nets [list $clk_net]
 set branches {}
@@ -394,15 +487,20 @@ foreach net $::tree_nets {
   }
 }
 
-set target 0.0
+set branch_arrivals {}
 foreach branch $branches {
-  set target [expr {max($target, [mean_arrival [lindex $branch 1]])}]
+  lappend branch_arrivals [mean_arrival [lindex $branch 1]]
 }
-puts [format "Clock branches: %d, latest mean arrival %.1f ps" [llength $branches] $target]
+set branch_arrivals [lsort -real $branch_arrivals]
+set target [lindex $branch_arrivals [expr {int(0.75 * [llength $branch_arrivals])}]]
+puts [format "Clock branches: %d, balanced to %.1f ps, latest %.1f ps" [llength $branches] $target [lindex $branch_arrivals end]]
 
 # Parasitics of the new nets are estimated once a pass, so the first pass adds
-# one buffer to every late branch and measures its delay, and the next passes
-# add as many as the remaining gap needs.
+# one buffer to every early branch and measures its delay, and the next passes
+# add as many as the remaining gap needs, three at most. A buffer parts the
+# branch's load from the net above, so its measured step can come out near
+# zero, which once strung 40 buffers ahead of one branch; it is taken as 12 ps
+# at least.
 set delay_cell BUFx2_ASAP7_75t_L
 set inserted 0
 foreach branch $branches {
@@ -417,7 +515,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # than half of that early keeps its arrival (with 6 ps here, one branch
     # of port registers was pushed 31 ps late).
     if {$gap < 12.0} continue
-    set count [expr {$step($branch) > 1.0 ? int(round($gap / $step($branch))) : 1}]
+    set count [expr {$step($branch) > 1.0 ? min(3, int(round($gap / $step($branch)))) : 1}]
     if {$count < 1} continue
     lassign [$input getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
@@ -432,7 +530,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach branch [array names added] {
     set now [mean_arrival [lindex $branch 1]]
     if {$step($branch) <= 1.0} {
-      set step($branch) [expr {max(1.0, ($now - $last($branch)) / $added($branch))}]
+      set step($branch) [expr {max(12.0, ($now - $last($branch)) / $added($branch))}]
     }
     set last($branch) $now
   }
@@ -449,14 +547,15 @@ set register_mean [mean_clock_arrival clk fast]
 set candidates {}
 foreach net $::tree_nets {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || [regexp {^clkbuf_(trunk|top_0_)} [[$driver getInst] getName]]} continue
   lappend candidates [list $net [expr {[get_property [get_pins [pin_name $driver]] arrival_min_rise] / 0.95}]]
 }
-# The gate delay is first taken with the gate on the root net. A long wire from
-# the tap slows the gate's input, so each choice is measured and the next one
-# corrected by the error.
+# The gate delay is first taken with the gate on the node that the tree gave
+# it. A long wire from the tap slows the gate's input, so each choice is
+# measured and the next one corrected by the error. The trunk and the root are
+# left out, since a wire from them would slow every register.
 foreach entry $sram_gates {
-  [[lindex $entry 0] findITerm CLK] connect $clk_net
+  [[lindex $entry 0] findITerm CLK] connect $sram_home([lindex $entry 0])
 }
 estimate_parasitics -placement
 foreach entry $sram_gates {

@@ -123,6 +123,11 @@ foreach entry $port_registers {
   [lindex $entry 0] setPlacementStatus PLACED
 }
 
+# SPARE CELLS
+# Placed before stitching, so that the spare flops join the chains.
+source $flow_dir/spares.tcl
+place_spares $build_dir/4_spares.txt
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 

@@ -1,6 +1,7 @@
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set tech_dir $::env(TECH_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(NUM_THREADS)
 
 # SLOW CORNER
@@ -17,6 +18,7 @@ read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 read_db $build_dir/4_place_global.odb
 read_sdc $::env(SDC)
+source $flow_dir/spares.tcl
 
 source $tech_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -27,6 +29,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
 detailed_placement
+settle_spares $build_dir/4_spares.txt
 check_placement -verbose
 
 # Buffers from repair join the supply nets.

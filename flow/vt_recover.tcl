@@ -59,13 +59,44 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], 10.0)}]
 puts "Vt mix before: [vt_counts]"
 
+# CLOCK NETWORK
+# Traced from the clock ports through every cell up to the registers' and
+# macros' clock pins, so that repair buffers on clock nets are found too.
+set clock_nets {}
+foreach name {clk reg_clk} {
+  lappend clock_nets [[$block findBTerm $name] getNet]
+}
+set clock_cells [dict create]
+set visited [dict create]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|fakeram)} $master]} continue
+    if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend clock_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "Clock network: [dict size $clock_cells] cells, kept in their Vt"
+
+# Spare cells are dont_touch and keep the Vt they were placed with.
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
   if {[regexp {^(SDF|DFF|ICG|DECAP|FILLER|TAPCELL)} $name]} continue
-  if {[regexp {^(clkbuf|clock_delay|clkload)} [$inst getName]]} continue
+  if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
   set twin [$db findMaster ${base}_ASAP7_75t_R]
   if {$twin eq "NULL"} continue
   set worst 1e9
