@@ -397,10 +397,33 @@ include flow/handoff.mk
 # SIGN-OFF
 # Every stage to the GDS and views, the whole sign-off run in both modes, and
 # the own checks on the final netlist and GDS.
-.PHONY: signoff
+.PHONY: signoff check-targets-final clock-report
 signoff: final handoff bench-cases
-	$(MAKE) own-checks check-targets
+	$(MAKE) own-checks check-targets check-targets-final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) clock-report
+
+# The floorplan, scan and spare targets on the final database, where the spare
+# flip-flops hang on leaves of the built tree.
+check-targets-final: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/2_floorplan.odb
+	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/9_final.odb PINS=flow/pins/smem.pins \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_final.log flow/check_targets.tcl
+	@! grep -q '^FAIL' $(LOG_DIR)/check_targets_final.log
+
+# CLOCK REPORT
+# Mean register arrival, spread, SRAM leads and clock cells on sign-off's own
+# extraction, one corner a session.
+SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
+
+clock-report: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef || { echo "clock-report: no $(SIGNOFF_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  VIEW_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/9_final.odb SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef SDC=constraints/smem_func.sdc \
+	    $(OPENROAD_CMD) -log $(LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
+	  sed -n '/^corner /,$$p' $(LOG_DIR)/clock_report_$$corner.log > $(CHECK_DIR)/clock_report_$$corner.txt; \
+	  cat $(CHECK_DIR)/clock_report_$$corner.txt; \
+	done
 
 # POWER AND AREA BY CLASS
 # Sign-off's instance table at TT, split into the clock network, registers,

@@ -114,3 +114,167 @@ implementation runs by their record in ``runs/``.
      - Model tests of two blocks with and without the rule; ``make
        check-array`` (two RTL blocks, the rule run passes at 5 cycles per
        vector, the run without the rule fails on the duplicate)
+
+Release 4.0 plan: spare cells and clock tree
+--------------------------------------------
+
+The spare cells and the new ``clk`` tree added to the plan for release 4.0 got
+the same review, with release 3.1's figures as the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - ECO 1 made again from spares. Decomposed as the plan gives it (134
+       cells), it needs 11 groups for its 31 NAND2 and 10 for its 10 OAI22.
+       The register block's half-pitch grid over its box of about 110 x 18 um
+       holds about 8 groups (two lines of four), and only 2 or 3 lie within
+       20 um of x = 18 um, where half the cells sit. The rest comes from
+       groups 40 to 95 um away, each hop an x1 gate driving a long wire, with
+       about twice the gate levels of the original cells.
+     - serious
+     - Register-block groups hold three times the gates of a group, so
+       the block's own groups give three groups' worth each. The record maps
+       ECO 1 onto the placed spares and gives the groups used and the
+       farthest distance.
+     - The target check's spares rules, extended to count each cell type
+       within 30 um of the register port against the ECO 1 mix
+   * - 13
+     - Spare ``clk`` flip-flops in the channel fill groups. F3, R1 and the
+       bank registers hang on gate copies and the band's ungated leaves lie
+       below y = 56 um, so a fill group near the north end of a channel is
+       more than 30 um from any ungated leaf unless a few valid flip-flops
+       happen to sit near it. The rule (nearest ungated leaf within 30 um)
+       then has no answer. Where a leaf is found, the flip-flop joins it after
+       the leaves are cut, so the leaf can exceed 24 registers and its 25 um
+       span.
+     - moderate
+     - A spare flip-flop with no ungated leaf within 30 um gets a leaf
+       of its own, balanced as a branch. Joining adds one register at most
+       30 um from the leaf buffer, and the leaves are not cut again, because
+       the flip-flops are alone in their groups; sign-off's clock slew at TT
+       judges the result.
+     - The target check's spares rules (leaf, distance and leaf span of each
+       spare flip-flop) and own clock report on sign-off's extraction
+   * - 14
+     - ``reg_clk`` spares. With one in each register-block group there are
+       about 8, not the two that the ``reg_clk`` tree is sized for. Its leaves
+       lie near the west edge, so the spares at x = 54 to 112 um are 30 to
+       90 um from them. Stitched by location, they land in ``clk`` chains,
+       against the rule that no chain changes clock.
+     - moderate
+     - No change needed: only groups inside the register block's box get
+       a ``reg_clk`` flip-flop (two in the trial placement), and stitching takes
+       chains by each flip-flop's clock root, not its place. The plan now says
+       both.
+     - The target check's spares and chains rules and the scan shift
+       simulation
+   * - 15
+     - SRAM clock lead. The SRAM gates reach their SRAMs at about 250 ps,
+       below the 75th percentile, so the balancing rule as written delays them
+       to it and the lead is lost. The lead was also matched to the SRAM's
+       50 ps hold at SS, while hold is checked at FF, where the lead shrinks
+       and the requirement is 55 ps (typical view plus 10%) plus 8 ps and
+       OCV. About 1,100 SRAM input pins (8 x 138) then need hold delay,
+       against 2,949 hold buffers in all in release 3.0.
+     - serious
+     - The SRAM gates are out of the balancing (they leave the tree
+       before it and are hung after it), and the lead is set at FF, as the
+       plan now states. Hold at FF into the SRAMs is left to the hold repair
+       and to sign-off.
+     - Sign-off hold at FF on the F3 to SRAM paths, own clock report on
+       sign-off's extraction (SRAM clock pins against the register mean at SS
+       and FF) and the hold-buffer count in the release 4.0 record
+   * - 16
+     - Port registers against the mean arrival *M*. The plan counts input
+       hold from a register's early arrival and gets a tenth of the insertion
+       delay. Sign-off counts the 0 ps minimum from *M* and the launch lies
+       outside the block, so an input needs 1.05 *r* - *M* + 8 ps of path
+       (*r* the capturing register's arrival), and an output needs *M* -
+       0.95 *r* + 8 ps from clock-to-output and pin wire. Balancing lifts
+       every early branch to the 75th percentile, which lies at or below *M*
+       because the top quarter stays later. The R3 copies then launch early on
+       about 1,030 outputs, a hold case the plan does not budget, and a P0
+       copy in the top quarter keeps a lateness that nothing bounds or holds
+       to 30 ps.
+     - moderate
+     - Port registers further than 15 ps from the mean at either corner
+       move to a nearer leaf behind the same gate after balancing, as before.
+       The plan's sentence on port hold stands as a rough guide; sign-off
+       judges port hold and the 45.5 ps rule.
+     - Sign-off's port budgets and port-register skew (45.5 ps) with hold at
+       FF, and own clock report listing P0 and R3 arrivals against the mean
+   * - 17
+     - Branches later than the 75th percentile are never balanced, and the
+       plan names them as the network stages in the channels. R1 in a channel
+       then launches late by that spread into R2 in the middle band, a
+       full-width crossing that had +26.7 ps of setup slack at SS in release
+       3.1 with every branch balanced to the latest. The plan gives no figure
+       for the spread.
+     - moderate
+     - Not changed in the plan: the quarter above the 75th percentile
+       lies within about 25 ps of it in the trials. The record gives the
+       spread on sign-off's extraction and sign-off judges setup at SS.
+     - Own clock report on sign-off's extraction (arrival spread by branch)
+       and sign-off setup at SS
+   * - 18
+     - The plan spends release 3.1's margin (257 um2, 7 mW) on the spares
+       alone. The tree adds about 211 gate copies, a BUFx2 chain worth about
+       53 ps in front of each of about 80 ungated leaves, BUFx2 cells on the
+       other branches below the percentile, and SLVT leaves and nodes. All of
+       them toggle every cycle, and wire that lay below a gate now lies above
+       its copies. No clock-network power (5.71 mW at TT in release 3.1),
+       cell area or hold-buffer count is given for the new tree.
+     - moderate
+     - The record gives clock-network power at TT, cell area and hold
+       buffers against release 3.1. In the tree trials the clock network's
+       power on OpenSTA's default activity was 8.1 mW against 8.3 mW for the
+       release 3.x tree.
+     - The release 4.0 record (clock-network power at TT, cell area and
+       hold-buffer count against release 3.1)
+   * - 19
+     - A metal-only change can neither swap Vt nor resize, yet the timing
+       budgets still let repair swap to SLVT and send cells with more than
+       250 ps of slack to RVT after the ECO. Spare gates have no timed path,
+       so by that rule they go to RVT. A cell moved to RVT on the base cannot
+       return to LVT when a later change loads its net.
+     - minor
+     - The Vt step leaves dont_touch cells alone, so the spares stay
+       LVT, and the plan says that a metal-only change closes timing with the
+       cells as placed.
+     - The target check's spares rules (Vt of each spare) and sign-off setup
+       at SS in the change's own configuration
+   * - 20
+     - Eight chains and a ``reg_clk`` chain of its own do not add up. If the
+       ``reg_clk`` chain is one of the eight, seven chains carry about 1,790
+       flip-flops and one about 52, and shift takes about 14% longer than with
+       eight balanced chains. The reorder after the tree changes chain ends,
+       and the plan does not say that it keeps the rule that no chain ends on
+       the first stage of a synchronizer.
+     - minor
+     - The plan now states seven ``clk`` chains of about 1,790 and one
+       ``reg_clk`` chain, and that the reorder keeps each chain's last
+       flip-flop. Balanced chains would shift 14% faster; the rule that no
+       chain changes clock costs that, and shift timing has ample margin.
+     - The target check's chains rules and the scan shift simulation through
+       every chain
+   * - 21
+     - The clock pins sit at mid-height (y = 72 um), beside the west SRAM,
+       whose keep-out starts at y = 56.6 um. An L that runs east first
+       crosses the SRAM row, where M6 belongs to the buses and the buffer due
+       at 100 um would fall inside the row. The trunk must go south first,
+       and if floorplan B puts the west SRAM at the core edge, the strip there
+       is only the core margin and the keep-out, with no row for the BUFx16f
+       at the pin.
+     - minor
+     - The trunk runs south first, as the plan now says. Floorplan B
+       leaves a strip of rows between the west die edge and the first SRAM's
+       keep-out (x = 2.2 to 7.1 um), where the pin's buffer is placed.
+     - The target check's pin-side rules and own clock report (trunk buffer
+       sites, port net length)

@@ -348,23 +348,63 @@ The two clocks are asynchronous in ``func``. The only crossings are the
 register handshake (two synchronizers and the qualified address, data and read
 data) and the two reset pins.
 
-Scan uses eight chains stitched by placement. The ``reg_clk`` flip-flops form a
-chain of their own, so no chain changes clock, and no chain ends on the first
-stage of a synchronizer. After the clock tree is built each chain is reordered
+Scan uses eight chains stitched by placement: seven of ``clk`` flip-flops,
+within a few flip-flops of each other (about 1,790 each), and one of the
+``reg_clk`` flip-flops (about 52), so no chain changes clock. Chains are taken
+by the clock root of each flip-flop, not by its place. No chain ends on the
+first stage of a synchronizer, and the reorder below keeps each chain's last
+flip-flop. Eight balanced chains would shift about 14% faster; the clock rule
+costs that. After the clock tree is built each chain is reordered
 so that the flip-flops of one leaf clock net follow each other, which leaves
 about 250 links per chain between leaf nets instead of about 1,300. The clock gates take their test enable from
 ``scan_en``.
 
-The ``clk`` tree starts at the west pin. The tree builder gives the 89
-register clock gates and the clusters of ungated registers each an H-tree of
-SLVT buffers. Below each gate the flow replaces the builder's tree by one
-level of leaves: the gate's registers are cut into groups of at most 24 that
-span at most 25 um, each group hangs on a BUFx4 at its centroid, and the gate
-is sized for the number of groups. The builder's tree there had four levels and
-leaves of about eight registers, which cost 12 mW at TT. No dummy loads are
-placed. Every branch (a gate, or a leaf of ungated registers) is then delayed
-at its input by BUFx2 cells to the latest branch, and the SRAM gates hang on
-the tree about 50 ps ahead of the registers.
+The ``clk`` tree is built by the flow, not by the tool's tree builder, whose
+H-tree gave about 380 ps of mean register arrival at SS in release 3.x: 108 ps
+from the west pin to a root in the die's middle through four wire buffers, 23
+delay buffers in front of the ungated registers' tree, and every branch delayed
+to the latest one, a gate whose registers lay 60 um from it. The new tree is
+laid out from the floorplan:
+
+* Leaves. Registers are cut into groups of at most 24 that span at most 25 um,
+  each on a BUFx4 (SLVT) at its centroid. Below a clock gate the leaves are
+  taken four at a time within 20 um, and each such set gets its own copy of
+  the gate, on the same enable and test enable, at its centroid. An ICG slews
+  about 3.4 ps for each fF it drives, so one gate feeding leaves over 60 um
+  gave 130 ps of slew at their inputs. The 89 gates become about 300 copies.
+* Spare flip-flops join the nearest ungated leaf of their clock within 30 um,
+  as one more register at most 30 um from its buffer. One with no such leaf
+  (in a channel, where the registers are gated) gets a leaf of its own, which
+  is balanced like any other branch.
+* Trunk. A BUFx16f at the pin, and one every 100 um along an L to the root at
+  the sinks' centroid (about x = 135 um, y = 48 um, in the band), so the port
+  sees one buffer's input. The pin lies 160 um from the root.
+* Top tree. From the root, each node halves its sinks by count across their
+  wider side twice and drives the quarters through BUFx12 (SLVT) at their
+  centroids, until 24 sinks or fewer are left. With about 380 sinks (gate
+  copies and ungated leaves) that gives two levels below the root.
+* Balancing. Branches differ by their wire lengths, and ungated leaves lack
+  the gate's stage. Each branch earlier than the 75th percentile of the
+  branches' mean arrivals is delayed by BUFx2 cells at its input to it. The
+  quarter above it is left as it lies, within about 25 ps of it in the
+  trials. Port registers further than 15 ps from the mean at either corner
+  then move to a nearer leaf behind the same gate.
+* SRAM gates. They take part in the tree's build as sinks, leave it for the
+  balancing, and are then hung on the tree net that brings each SRAM clock pin
+  50 ps ahead of the mean register arrival at FF, where the SRAM's 50 ps input
+  hold binds. The trunk and the root are not used, since a wire from them would
+  slow every register.
+
+Derived at SS from the stage delays of the tree trials (late arrival, placement
+estimate with clock wires as M5): port driver 11 ps, trunk and root 105 ps,
+two levels 90 ps, gate copy 45 ps, leaf 41 ps, about 290 ps at the median
+register, and about 300 ps mid between early and late after balancing. The
+latest branches are those whose gate copies lie farthest from their node in
+the widest quarters (the network stages in the channels). Wires beyond 130 um
+are buffered. The trunk runs south first from the pin, through the strip of
+rows between the west die edge and the first SRAM's keep-out, and then east
+along the band. The ``reg_clk`` tree is built the same way; its 50 registers and
+two spare flip-flops make three or four leaves near the west edge.
 
 Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which give about
 2.6 times the delay of a BUFx2 for 1.4 times its area, and no other stage may
@@ -499,6 +539,81 @@ cells added, 26 removed, none moved (record of release 3.1). From release 4.0
 the change is in the RTL, the model, the bench and the traces, and is the only
 change to the frozen RTL since release 3.0; its reason is ECO 1. Release 3.1
 itself is built from commit 87c0b06.
+
+Spare cells
+-----------
+
+Release 4.0 is a new base on all layers, and the change after it is to be made
+in metal alone, so the base carries spare cells. ECO 1 of release 3.1 needed,
+in the register block, two scan flip-flops on a ``clk`` leaf and 71 gates,
+mostly inverters, NAND, AND-OR and OR-AND gates. Decomposed into simple types
+that is 31 inverters, 31 NAND2, 30 NOR2, 13 OAI21, 10 OAI22, 9 AOI21, 6 OR2, 2
+XOR2, one AOI22 and one AND2. A change in control logic needs the same kinds,
+so every group holds these LVT cells, all dont_touch except the flip-flops.
+Groups inside the register block hold three times the gates, since changes to
+registers and their read multiplexer land there, and one ``reg_clk`` flip-flop
+each (two in the trial placement), which stitching puts in the ``reg_clk``
+chain whatever its place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+   * - INVx1
+     - 4
+   * - NAND2x1, NOR2x1
+     - 3 each
+   * - AOI21x1, OAI21x1
+     - 2 each
+   * - AOI22x1, OAI22x1, AND2x2, OR2x2, XOR2x2, BUFx2
+     - 1 each
+   * - SDFHx1 on ``clk``
+     - 1
+   * - SDFHx1 on ``reg_clk``
+     - 1, in register-block groups only
+   * - Gates in register-block groups
+     - three times the counts above
+   * - TIELOx1
+     - 1
+
+A group is 22 cells and 2.27 um2, and a register-block group 63 cells and
+6.4 um2. Every gate input and each flip-flop's D input sits on the group's own tie net, driven by its TIELOx1, so that a metal change
+cuts the tie at a pin and takes the input. Gate outputs are left open. The
+flip-flops are left free: their clock pins start on the clock port's net, so
+the tree hangs them on an ungated leaf of their own clock, and scan stitching
+puts them in the chains by location with SE on ``scan_en`` and D tied, so full
+scan holds before and after a change. Spares are named ``spare_N_*`` and are
+made FIRM after placement. The Vt step leaves dont_touch cells alone, so the
+spares stay LVT, and a metal-only change closes its timing with the spares and
+the other cells as they are placed, with no Vt swap or resize.
+
+Groups are placed by ``flow/spares.tcl`` after global placement, before scan
+stitching, at sites found by query from the rows, the SRAMs and the register
+names:
+
+* Base sites lie 58 um apart along the rows and 29 um across them, every other
+  line shifted by 29 um, so the diamonds of Manhattan radius 29 um round them
+  tile the rows. Sites in an SRAM or its keep-out are dropped.
+* The control logic gets sites at half that pitch each way: the register block
+  (``u_regs.*``, by the west edge), the sorter (``u_sorter.*``) and the return
+  buffer's control (``slot_*``, ``round_*``, the sorter's entry allocation),
+  each the bounding box of its registers with the outer twentieth cut off. The
+  omega datapaths get the base pitch only.
+* While a standard cell lies farther than 29 um from every site, a fill site
+  is added near it. Most fill sites land in the 24 um channels between SRAM
+  pairs, where a diamond covers only 29 um of the channel's height.
+
+The limit is 30 um from any standard cell to the nearest group centre, 1 um
+more than the site radius because legalization and repair still move cells. A
+diamond covers 1,680 um2, so the 26,400 um2 of rows take about 16 groups as one
+open area, and the channels and control regions bring that to about 35 to 45
+groups: 800 to 1,000 cells, 1.4 to 1.8% of the placed instances, 80 to 100 um2
+of cell area and about 0.2 mW at TT (leakage and the flip-flops' clock pins),
+within the 257 um2 and 7 mW that release 3.1 left below the goals. The target
+check counts the groups by type and region, the largest distance, the ties,
+open outputs, dont_touch, the flip-flops' clocks and chains, and fails on a
+copy of the layout without spares.
 
 Power grid
 ----------

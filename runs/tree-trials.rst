@@ -220,3 +220,85 @@ well. Commit 97a43cb takes the option into the global-route stage; run
 signoff-eighth is its first run through every stage. The drift shown is on
 global-route estimates; what the detailed route keeps of it is in that
 run's record.
+
+Release 4.0: a tree built by the flow
+-------------------------------------
+
+Release 3.x read about 380 ps of mean register arrival at SS on the final
+extraction. On the tree stage's estimate, with the placement of this base
+before spares (ECO 1 in the RTL, 8 threads), the builder's tree gave these
+stage times on the latest branch, a return-buffer gate at x = 102 um, late
+arrival at SS:
+
+* the port and four wire buffers to the root in the die's middle, 110 ps;
+* the builder's tree and three wire buffers that ``repair_clock_nets`` put on
+  its long branches, 170 ps, with one delay buffer;
+* the gate (40 ps) and its BUFx4 leaf (42 ps).
+
+An ungated register of the same run passed four of the builder's delay
+buffers (106 ps) and three of the flow's balancing buffers (63 ps). Branch
+means ran from 312 to 414 ps, and balancing to the latest took the mean to
+396 ps (mid between early and late, as the port budgets count it).
+
+Each trial below ran the tree stage on that placement at 4 threads, in a
+scratch folder, with one change at a time. Figures are on the placement
+estimate (clock wires as M5). "Late" figures are late arrivals at SS; "mean"
+is ``mean_clock_arrival`` at SS, mid between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Registers, late (ps)
+     - Mean after balancing (ps)
+     - Delay buffers, hold buffers
+   * - base
+     - release 3.x (builder, flow's gate leaves, balanced to the latest)
+     - branches 312 to 414
+     - 395.6
+     - 313 added (33 taken off), 2,337
+   * - A
+     - own tree: leaves, a trunk of BUFx16f every 70 um, nodes of BUFx12
+       splitting by count four ways down to 8 sinks; one gate per gate
+     - mean 330, gate to leaf 56 ps on average, up to 400
+     - not balanced (a fault in the balancing, below)
+     - 
+   * - B
+     - as A, with a copy of the gate for each four leaves within 20 um, down
+       to 24 sinks a node, trunk buffers every 100 um
+     - mean 307, 263 to 339
+     - 300.2 (75th percentile)
+     - 462, 2,481
+   * - C
+     - as B, with regions halved at their middle (an H-tree by geometry)
+       instead of by count
+     - mean 316 to 341 (three variants)
+     - not balanced
+     - 
+
+Design A cut the trunk and the builder's delay buffers, but the gates stayed
+where placement put them: an ICG output slews about 3.4 ps for each fF, and a
+gate whose leaves spread over 60 um gave 130 ps of slew at their inputs and a
+leaf stage of 108 ps. Design B's copies brought the gate stage to 17 to 23 ps
+and the leaf to 25 to 33 ps. Design C put its nodes at the middle of regions
+that the sinks fill unevenly, which lengthened the wires. B was taken.
+
+Balancing B's branches to the latest one (as release 3.x did) gave 1,232 to
+1,701 delay buffers and a mean some 30 ps above balancing to the 75th
+percentile; the 50th percentile gave 296.3 ps but 2,793 hold buffers. Three
+faults were found and fixed on the way:
+
+* ``repair_clock_nets -max_wire_length 80`` put a buffer into the 100 um
+  trunk, 40 ps ahead of every register (mean 340.4 ps). The limit is now 130 um.
+* The balancing measured each delay buffer's step after inserting it; a buffer
+  that parts a branch's load from the net above can come out near 0 ps, and
+  one branch got 40 buffers (1,170 ps). The step is now 12 ps at least and
+  three buffers a pass at most.
+* The SRAM gates, as sinks of the tree, counted as branches with no register
+  and were delayed. They now leave the tree before balancing, and are hung
+  after it, never on the trunk or the root.
+
+On OpenSTA's default activity at TT, the clock network of B drew 8.1 mW
+against 8.3 mW for the release 3.x tree (estimates; sign-off's figure is in
+the release record).

@@ -21,9 +21,27 @@ name = "shift"
 sdc = ["constraints/smem_shift.sdc"]
 
 # COMMITTED VIEWS
-# views/ holds the hand-off of release 3.1, ECO 1 on release 3.0, built from
-# commit 87c0b06; it is compared again once this build writes its own. Release
-# 3.0's own views are those of commit 459756a.
+# The hand-off's text views, rebuilt by make handoff. Builds differ from the
+# tree stage on, so only the build that wrote views/ passes this check.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/smem/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/smem/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/smem/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built = "build/smem/handoff/*.pins"
+
+[[rebuilt]]
+committed = "views/tech.sha256"
+built = "build/smem/handoff/tech.sha256"
 
 # MACROS
 [[macro]]

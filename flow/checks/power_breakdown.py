@@ -26,6 +26,7 @@ HOLD = "hold buffers"
 PORTS = "port buffers"
 REPAIR = "repair buffers"
 LOGIC = "combinational logic"
+SPARES = "spare cells"
 PHYSICAL = "tap, fill and decap"
 UNCLASSIFIED = "unclassified"
 
@@ -136,6 +137,8 @@ def classify(name, cell):
         return GATES
     if re.match(r"(SDF|DFF)", cell):
         return REGISTERS
+    if name.startswith("spare_"):
+        return SPARES
     for group, prefixes in NAME_CLASSES:
         if name.startswith(prefixes):
             return group
@@ -293,7 +296,7 @@ def main():
     lines.append(None)
     line("register data" if split else REGISTERS, rest(REGISTERS))
     line(SRAM, sums.get(SRAM))
-    for group in (HOLD, PORTS, REPAIR, LOGIC, UNCLASSIFIED):
+    for group in (HOLD, PORTS, REPAIR, SPARES, LOGIC, UNCLASSIFIED):
         line(group, sums.get(group))
     line(PHYSICAL, sums.get(PHYSICAL), area=False)
     lines.append(None)
