@@ -399,12 +399,13 @@ include flow/handoff.mk
 # the own checks on the final netlist and GDS.
 .PHONY: signoff check-targets-final clock-report
 signoff: final handoff bench-cases
-	$(MAKE) own-checks check-targets check-targets-final
+	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
-	$(MAKE) clock-report
+	$(MAKE) clock-report check-targets-final
 
 # The floorplan, scan and spare targets on the final database, where the spare
-# flip-flops hang on leaves of the built tree.
+# flip-flops hang on leaves of the built tree. Port buffers and SRAM gates are
+# placed after the spares, and some lie beyond the spares' distance limit.
 check-targets-final: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/2_floorplan.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/9_final.odb PINS=flow/pins/smem.pins \
 	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_final.log flow/check_targets.tcl
@@ -417,9 +418,10 @@ SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 
 clock-report: $(BUILD_DIR)/9_final.odb
 	@mkdir -p $(CHECK_DIR)
-	for corner in slow fast; do \
-	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef || { echo "clock-report: no $(SIGNOFF_SPEF_DIR)/$$corner.spef"; exit 1; }; \
-	  VIEW_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/9_final.odb SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef SDC=constraints/smem_func.sdc \
+	for corner in slow:SS fast:FF; do \
+	  spef=$(SIGNOFF_SPEF_DIR)/$${corner#*:}.spef; corner=$${corner%:*}; \
+	  test -s $$spef || { echo "clock-report: no $$spef"; exit 1; }; \
+	  VIEW_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/9_final.odb SPEF=$$spef SDC=constraints/smem_func.sdc \
 	    $(OPENROAD_CMD) -log $(LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
 	  sed -n '/^corner /,$$p' $(LOG_DIR)/clock_report_$$corner.log > $(CHECK_DIR)/clock_report_$$corner.txt; \
 	  cat $(CHECK_DIR)/clock_report_$$corner.txt; \

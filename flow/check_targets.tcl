@@ -273,7 +273,9 @@ proc first_ten {items} {
 set instances 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
-  incr instances
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    incr instances
+  }
   if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
   set master [$inst getMaster]
   lappend spare_members($group) $inst
@@ -398,6 +400,7 @@ verdict [expr {$register_groups > 0 && [llength $misplaced] == 0}] spares/regist
 # Distance from every standard cell to the nearest group centre
 set farthest -1.0
 set far_cell ""
+set beyond {}
 if {[llength $spare_groups] > 0} {
   set farthest 0.0
   foreach inst [$block getInsts] {
@@ -412,6 +415,9 @@ if {[llength $spare_groups] > 0} {
       lassign $spare_centre($group) u v
       set best [expr {min($best, abs($u - $x) + abs($v - $y))}]
     }
+    if {$best > $spare_limit} {
+      lappend beyond [$inst getName]
+    }
     if {$best > $farthest} {
       set farthest $best
       set far_cell [$inst getName]
@@ -422,7 +428,8 @@ if {$farthest < 0.0} {
   verdict 0 spares/distance "no spare group to measure from"
 } else {
   verdict [expr {$farthest <= $spare_limit}] spares/distance \
-    [format "farthest cell %.2f um from a group centre (%s), limit %.1f um" $farthest $far_cell $spare_limit]
+    [format "farthest cell %.2f um from a group centre (%s), limit %.1f um, %d cells beyond it%s" $farthest $far_cell \
+      $spare_limit [llength $beyond] [first_ten $beyond]]
 }
 
 # Ties, open outputs and dont_touch

@@ -596,3 +596,29 @@ something.
      - 2,929
      - 379 (mean register arrival at SS), skew 103
      - 62.8 (mean register arrival at SS)
+   * - signoff-fourteenth-base (ECO 1 RTL, release 3.x tree, no spares)
+     - ff74677 and 03c56a1, 8 threads
+     - ``make final`` (no sign-off), flow's own extraction
+     - +22.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - not run
+     - not run
+     - signoff-fourteenth (tree trials: runs/tree-trials.rst)
+     - 2,842
+     - 368 (mean register arrival at SS, flow's extraction)
+     - not recorded
+   * - signoff-fourteenth (release 4.0)
+     - 24ab62d stage inputs, views and record at the release commit
+     - ``signoff run --release``, SIGNOFF PASS (30 checks)
+     - +32.5
+     - 0
+     - +9.3 (FF; +17.7 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,736 (57,218 cells)
+     - signoff-fourteenth
+     - 2,763
+     - 289 (mean register arrival at SS), skew 52
+     - 75.9 (mean register arrival at SS)

@@ -3,21 +3,21 @@ smem,bench_cycles,3639
 smem,bench_indexed_cycles_per_vector,4
 smem,bench_linear_bytes_per_cycle,128
 smem,bench_linear_load_latency,9
-smem,cell_area_um2,8613.94
+smem,cell_area_um2,8735.85
 smem,core_area_um2,40030.8
 smem,die_area_um2,41887.8
-smem,excepted_endpoints,1048
+smem,excepted_endpoints,1056
 smem,exceptions,14
-smem,hold_slack_ns,0.006342
+smem,hold_slack_ns,0.009254
 smem,indexed_cycles_per_vector,4
 smem,linear_gbps,140.814
 smem,max_delays_ns,0.909
 smem,period_ns,0.909
-smem,power_mw,98.2411
-smem,setup_slack_ns,0.026397
-smem,synth_cells,50157
-smem,timed_endpoints,54592
-smem,wire_length_um,773244
+smem,power_mw,98.077
+smem,setup_slack_ns,0.032478
+smem,synth_cells,50178
+smem,timed_endpoints,55102
+smem,wire_length_um,771720
 smem_eco1,bench_cycles,3639
 smem_eco1,bench_indexed_cycles_per_vector,4
 smem_eco1,bench_linear_bytes_per_cycle,128
