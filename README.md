@@ -51,8 +51,8 @@ the history of the items it closed.
 
 ## Releases
 
-* **4.0** (run signoff-fourteenth): stage inputs of commit 24ab62d; the views,
-  record and figures are those of the release commit that follows it on main.
+* **4.0** (run signoff-fourteenth): stage inputs of commit 24ab62d; its views
+  and sign-off record are committed in 1e4060e, which builds it.
 * **3.1** (run signoff-twelfth): ECO 1 on release 3.0's final database. Commit
   87c0b06 builds it (`make signoff` there builds release 3.0 and then ECO 1).
 * **3.0** (run signoff-eleventh): `make final` at commit 87c0b06 (stage inputs
