@@ -248,16 +248,7 @@ check-model:
 # Two blocks behind one sequencer, with and without the sequencer rule
 include tb/array.mk
 
-# The bench, as locked, reads its traces from build/smem_eco1/src/tests/cases,
-# the folder where ECO 1's patched copy once wrote them. The traces are those
-# of tests/cases, so make copies them there before any run of the bench.
-BENCH_CASE_DIR := $(BUILD_ROOT)/smem_eco1/src/tests/cases
-.PHONY: bench-cases
-bench-cases:
-	@mkdir -p $(BENCH_CASE_DIR)
-	rsync -a --delete tests/cases/ $(BENCH_CASE_DIR)/
-
-check-function: bench-cases
+check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Constraints that match nothing show up as STA warnings in the log.
@@ -398,7 +389,7 @@ include flow/handoff.mk
 # Every stage to the GDS and views, the whole sign-off run in both modes, and
 # the own checks on the final netlist and GDS.
 .PHONY: signoff check-targets-final clock-report
-signoff: final handoff bench-cases
+signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) clock-report check-targets-final

@@ -13,7 +13,7 @@ module smem_tb;
   localparam int STATUS_RING = 8192;
   localparam int MAX_ERRORS = 10;
   localparam int STATUS_WINDOW = 8;
-  localparam string CASE_DIR = "build/smem_eco1/src/tests/cases";
+  localparam string CASE_DIR = "tests/cases";
 
   // RECORD FIELDS
   localparam int H_RST_N = 0;

@@ -82,9 +82,6 @@ Known weaknesses:
 * One mutant survives in the return buffer's write select; a k-induction
   proof (`make formal-retbuf`) shows that no delivery reads the words it
   corrupts.
-* The bench, as locked, reads its traces from `build/smem_eco1/src/tests/cases`,
-  where ECO 1's patched copy wrote them; `make` copies `tests/cases` there
-  (`bench-cases`) before every run of the bench.
 * ECO 1 maps onto 7 spare groups up to 61.6 um from the register block, by
   count and distance only; no metal-only change has been built on this base.
 * SRAM timing rests on a typical-only abstract; SRAM figures are estimates.
