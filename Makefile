@@ -239,7 +239,7 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CE
 SIGNOFF_CONFIG := signoff/smem.toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-check: check-model check-array check-function check-placed check-early check-targets
+check: check-model check-array check-function check-placed check-early check-targets check-eco2
 	@echo "check: all passed"
 
 check-model:
@@ -383,6 +383,7 @@ sram-clocks: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/sram_clocks
 	$(OPENROAD_CMD) -log $(LOG_DIR)/sram_clocks.log flow/sram_clocks.tcl
 
 include flow/handoff.mk
+include eco/eco2/eco2.mk
 -include formal/formal.mk
 
 # SIGN-OFF
@@ -393,14 +394,19 @@ signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) clock-report check-targets-final
+	$(MAKE) signoff-eco2
+	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets_final.log --key targets-final --pending signoff/pending
 
 # The floorplan, scan and spare targets on the final database, where the spare
 # flip-flops hang on leaves of the built tree. Port buffers and SRAM gates are
 # placed after the spares, and some lie beyond the spares' distance limit.
+# Each failing item must stand in signoff/pending as targets-final/ITEM, and a
+# log with an item that is not listed must fail.
 check-targets-final: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/2_floorplan.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/9_final.odb PINS=flow/pins/smem.pins \
 	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_final.log flow/check_targets.tcl
-	@! grep -q '^FAIL' $(LOG_DIR)/check_targets_final.log
+	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets_final.log --key targets-final --pending signoff/pending
+	! python3 flow/checks/listed_misses.py --log tests/cases/targets_final_unlisted.log --key targets-final --pending signoff/pending
 
 # CLOCK REPORT
 # Mean register arrival, spread, SRAM leads and clock cells on sign-off's own

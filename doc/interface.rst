@@ -367,13 +367,14 @@ writes. Writes to read-only registers are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x534D02\ *dd*
-     - [31:16] 0x534D, [15:8] revision 0x02, [7:0] ``RETURN_DEPTH``
+     - 0x534D03\ *dd*
+     - [31:16] 0x534D, [15:8] revision 0x03, [7:0] ``RETURN_DEPTH``
    * - 0x04
      - ``CTRL``
      - RW
      - 0x1
-     - [0] counter enable, [1] counter clear, [2] clock gates forced on
+     - [0] counter enable, [1] counter clear, [2] clock gates forced on,
+       [3] reads of ``PEAK_ENTRIES`` clear it
    * - 0x08
      - ``STATUS``
      - RO
@@ -417,10 +418,11 @@ writes. Writes to read-only registers are ignored.
 
 Counters are 32 bits wide, wrap, and count only while ``CTRL[0]`` is 1. Writing
 ``CTRL`` with bit 1 set clears every counter at the access. Bit 1 always reads
-0. ``CTRL[2]`` holds every functional clock gate open. Each counter is updated
-one edge after its event: a vector after the edge it is taken, a round after the
-edge it is registered in RND, merged loads after the edge the sorter takes the
-vector, a stall cycle after the cycle. A counter value read over the port is
+0. ``CTRL[2]`` holds every functional clock gate open. ``CTRL[3]`` is described
+under Clearing reads below. Each counter is updated one edge after its event: a
+vector after the edge it is taken, a round after the edge it is registered in
+RND, merged loads after the edge the sorter takes the vector, a stall cycle
+after the cycle. A counter value read over the port is
 sampled by the core when it performs the access.
 
 ``STATUS[0]`` is high while the sorter has pending leaders, so a vector with no
@@ -436,9 +438,9 @@ Peak entries
 ``PEAK_ENTRIES`` follows the counters' rules. At edge *n+1* it loads the larger
 of its value and the ``STATUS[6:4]`` count of cycle *n*, when ``CTRL[0]`` is 1
 in cycle *n* and no clear is performed in cycle *n*. Otherwise it holds, except
-that a clear or the core reset sets it to 0. So in cycle *n* it holds the most
-entries in use in any one counted cycle from the last clear to cycle *n-1*. The
-outcomes where events meet are these:
+that a clear, a clearing read or the core reset sets it to 0. So in cycle *n* it
+holds the most entries in use in any one counted cycle from the last clear to
+cycle *n-1*. The outcomes where events meet are these:
 
 * A clear performed in cycle *c* (a ``CTRL`` write with bit 1 set) sets it to 0
   at edge *c+1*, whatever the entries do in cycle *c*. Cycle *c* is not
@@ -450,7 +452,7 @@ outcomes where events meet are these:
 * An entry taken at edge *n* counts in cycle *n* and shows in ``PEAK_ENTRIES``
   from cycle *n+1*. An entry freed at edge *n* no longer counts in cycle *n*.
 * A read performed in cycle *c* returns the value held in cycle *c*. A larger
-  count in cycle *c* shows only in a later read.
+  count in cycle *c* shows only in a later read, unless the read clears.
 * The core reset clears it at edge *k+2* and holds it at 0 while the
   synchronized reset is asserted. Counting is on after reset, and cycle *m+1*
   is the first cycle counted, in which no entry is in use. A read performed in
@@ -476,6 +478,55 @@ register transfer takes 4 to 6 ``reg_clk`` cycles each way, 90 to 130 core
 cycles, against 4 to 5 cycles for an indexed vector. Software therefore cannot
 tell from ``STATUS`` how many entries a workload keeps in use, and the peak
 gives that figure.
+
+Clearing reads
+~~~~~~~~~~~~~~
+
+With ``CTRL[3]`` at 1, a read of ``PEAK_ENTRIES`` clears it. A read performed in
+cycle *c* returns the value held in cycle *c*, and the register is 0 at edge
+*c+1*, as after a clear. Cycle *c* is not counted, whatever the entries do in
+it and whether counting is on or off, and cycle *c+1* is the first cycle
+counted again. Software can then take the peak of each interval in one
+transfer, without the ``CTRL`` write that would also clear the six counters.
+With ``CTRL[3]`` at 0 the block behaves as release 4.0.
+
+Only a read of address 0x28 clears. Writes to ``PEAK_ENTRIES`` are still
+ignored, reads of other addresses leave it, and a clearing read leaves the
+counters alone. The outcomes where events meet are these:
+
+* A clearing read in a cycle whose count would raise the peak returns the
+  value held before that cycle, and that count is lost. With one entry in use
+  before and after cycle *c* and two in cycle *c* alone, for example, the read
+  returns 1 and the next read returns 1.
+* A clearing read with ``CTRL[0]`` at 0 returns the value held and leaves 0,
+  which stays until counting is switched on again.
+* A ``CTRL`` write performed in cycle *c* with bits 1 and 3 set clears the
+  counters and ``PEAK_ENTRIES`` at edge *c+1* and sets ``CTRL[3]`` from cycle
+  *c+1*. The next read of ``PEAK_ENTRIES`` returns the peak of the cycles from
+  *c+1* on and clears it.
+* A ``CTRL`` write performed in cycle *c* that sets or clears bit 3 takes
+  effect from cycle *c+1*. The next access is at least one transfer later, so
+  the next read of ``PEAK_ENTRIES`` always follows the new bit: it clears after
+  a write that set the bit and leaves the value after one that cleared it.
+  Without bit 1 the write itself does not change ``PEAK_ENTRIES``.
+* The core reset sets ``CTRL`` to 0x1, with bit 3 at 0, and clears
+  ``PEAK_ENTRIES``. An access performed in cycle *m+1* sees that state: a read
+  of ``CTRL`` returns 0x1, a read of ``PEAK_ENTRIES`` returns 0, and a ``CTRL``
+  write that sets bit 3 makes the reads after it clearing ones.
+* A register-domain reset alone leaves ``CTRL[3]`` and ``PEAK_ENTRIES`` as
+  they are. A clearing read raised in cycle *m+1* of that reset returns the
+  value held and clears it.
+* A clearing read that the core had already performed when a register-domain
+  reset cut its transfer has cleared the register, and the value it read is
+  lost. A request still high at edge *m+2* is taken again (section Reset
+  behaviour), so the core reads a second time and the master receives the peak
+  counted since the first read.
+
+``CTRL[3]`` came in as ECO 2 on release 4.0's routed database (release 4.1),
+together with revision 0x03 in ``ID[15:8]`` (0x534D0303 at ``RETURN_DEPTH``
+3). The change is made in metal alone, from the spare cells that release 4.0
+carries. The RTL of the main line stays release 4.0's, with revision 0x02 and
+``CTRL[3]`` reading 0, and the build applies the change to a copy of it.
 
 Scan
 ----

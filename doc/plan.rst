@@ -615,6 +615,92 @@ check counts the groups by type and region, the largest distance, the ties,
 open outputs, dont_touch, the flip-flops' clocks and chains, and fails on a
 copy of the layout without spares.
 
+ECO 2
+-----
+
+Release 4.0's masks are taken as made, so ECO 2 (interface, Peak entries) is
+made in metal alone on release 4.0's final database, with the spares that it
+carries. The change adds ``CTRL[3]``, which makes a read of ``PEAK_ENTRIES``
+clear it, and takes the revision in ``ID[15:8]`` to 0x03. Main's RTL stays
+release 4.0's, and the patched RTL, model, bench and traces are built from
+``eco/eco2``.
+
+We write the change as logic between release 4.0's registers and ports
+(``eco/eco2/patch.v``) rather than copying the resynthesized cones whole,
+since only five next-state functions change and each is the old one with one
+term added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - New next state
+   * - ``read_hold[3]``
+     - old next state, or a ``CTRL`` read with ``CTRL[3]`` set
+   * - ``read_hold[8]``
+     - old next state, or an ``ID`` read
+   * - ``peak_entries[1:0]``
+     - old next state, and not a clearing read
+   * - ``CTRL[3]`` (new, ``clk``)
+     - 0 in core reset, else write data bit 3 on a ``CTRL`` write, else held
+   * - ``wdata_q[3]`` (new, ``reg_clk``)
+     - ``reg_wdata[3]`` on a take, else held
+
+The terms read the address, direction and handshake registers from their QN
+pins, the core and register resets, ``reg_req`` behind its port buffer, and
+the old next-state nets, which the patch cuts at the data pins. Yosys maps the
+logic to NAND, NOR, AOI and OAI gates and inverters, of which the register
+block's two groups hold 24 to 12 each, against 6 of each AND2, OR2, XOR2 and
+BUF. ``reg_wdata[3]`` had no load in release 4.0, so it gets a spare BUFx2 as
+its port buffer. The patch is 35 gates and one buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare type
+     - Used
+     - In the register block's groups
+   * - INVx1
+     - 8
+     - 24
+   * - NAND2x1
+     - 12
+     - 18
+   * - NOR2x1
+     - 10
+     - 18
+   * - OAI21x1
+     - 3
+     - 12
+   * - AOI21x1
+     - 2
+     - 12
+   * - BUFx2
+     - 1
+     - 6
+   * - SDFHx1 on ``clk``, on ``reg_clk``
+     - 1, 1
+     - 2, 2
+
+``eco/eco2/spares.tcl`` finds free spares by their connections (every input on
+a TIELO net, output open), traces each spare flip-flop's clock to its port,
+and gives each patch cell the nearest free spare of its type to the mean of
+what it connects to, in three rounds. All of it lands in the two
+register-block groups, whose centres lie 5.7 and 7.5 um from the block's
+register centroid. The flip-flops keep their clock leaves and chain links, so
+the tree and scan order stay release 4.0's, and the new registers are named
+as the spares are.
+
+The script cuts 70 tie connections and routes 60 nets again, in place: the 36
+new nets, the 22 nets that the patch reads (its cells' pins join them) and
+the two groups' tie nets, which lose pins. The router also moves some
+neighbours' wires while it clears spacing, as ECO 1's did (62 more nets), so
+the goal for rerouted nets is twice the 60. The new wires are short and in
+the register block, so we expect M1 to M5 and V1 to V4 to change at most,
+and hold M6, M7, V5 and V6, with ``base_layers``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order`` and ``outline``, in the ``[frozen]`` table of the
+ECO's sign-off configuration.
+
 Power grid
 ----------
 
