@@ -433,6 +433,29 @@ if {$farthest < 0.0} {
 }
 
 # Ties, open outputs and dont_touch
+# A metal change names the spares it took in USED_SPARES (lines of which the
+# third word is a spare's name); their ties and outputs are the change's.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+  foreach path $::env(USED_SPARES) {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      if {[llength $line] >= 3 && [string match spare_* [lindex $line 2]]} {
+        lappend used_spares [lindex $line 2]
+      }
+    }
+    close $handle
+  }
+  set unknown {}
+  foreach name $used_spares {
+    if {![regexp {^spare_([0-9]+)_} $name -> group] || $group ni $spare_groups ||
+        [lsearch -exact [lmap inst $spare_members($group) {$inst getName}] $name] < 0} {
+      lappend unknown $name
+    }
+  }
+  verdict [expr {[llength $used_spares] > 0 && [llength $unknown] == 0}] spares/used \
+    "[llength $used_spares] spares named as taken by a metal change, [llength $unknown] of them not spares[first_ten $unknown]"
+}
 set gates 0
 set flops {}
 set untied {}
@@ -441,6 +464,7 @@ set touchable {}
 foreach group $spare_groups {
   foreach inst $spare_members($group) {
     set master [[$inst getMaster] getName]
+    set used [expr {[$inst getName] in $used_spares}]
     if {[string match TIELO* $master]} {
       set net [[$inst findITerm L] getNet]
       if {![$inst isDoNotTouch] || $net eq "NULL" || ![$net isDoNotTouch]} {
@@ -460,13 +484,16 @@ foreach group $spare_groups {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           lappend inputs $iterm
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && !$used} {
           lappend driven [$inst getName]
         }
       }
       if {![$inst isDoNotTouch]} {
         lappend touchable [$inst getName]
       }
+    }
+    if {$used} {
+      set inputs {}
     }
     foreach iterm $inputs {
       set net [$iterm getNet]

@@ -113,7 +113,7 @@ ECO2_FINAL_FILES := $(addprefix $(ECO2_DIR)/,9_final.odb 9_final.def 9_final.v 9
 
 .PHONY: eco2 eco2-layers
 
-eco2: $(ECO2_FINAL_FILES) $(ECO2_DIR)/9_final.gds $(ECO2_DIR)/9_final.png $(ECO2_DIR)/gds_layers.txt
+eco2: $(ECO2_FINAL_FILES) $(ECO2_DIR)/9_final.gds $(ECO2_DIR)/9_final.png $(ECO2_DIR)/spares.png $(ECO2_DIR)/gds_layers.txt
 
 $(ECO2_DIR)/5_cts_arrivals.txt: $(BUILD_DIR)/5_cts_arrivals.txt
 	cp $< $@
@@ -123,6 +123,10 @@ $(ECO2_FINAL_FILES) &: $(ECO2_DIR)/8_eco.odb $(ECO2_DIR)/5_cts_arrivals.txt $(FI
 
 $(ECO2_DIR)/9_final.png: $(ECO2_DIR)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ $(OPENROAD_CMD) -log $(ECO2_LOG_DIR)/9_final_picture.log flow/picture.tcl
+
+# Every spare group, with the spares that ECO 2 took in yellow
+$(ECO2_DIR)/spares.png: $(ECO2_DIR)/9_final.def flow/checks/spare_picture.py
+	python3 flow/checks/spare_picture.py --def $< --png $@ --used $(ECO2_DIR)/8_eco_spares.txt $(ECO2_DIR)/8_eco_hold.txt
 
 $(ECO2_DIR)/9_final.gds: $(ECO2_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CELL_GDS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
@@ -151,3 +155,50 @@ eco2-layers-fault:
 	done
 	grep -qx 'changed 0 of 7: ' $(ECO2_DIR)/gds_cases/split.txt
 	grep -qx 'changed 1 of 7: M6.drawing' $(ECO2_DIR)/gds_cases/m6_shape.txt
+
+# HAND-OFF
+ECO2_VIEWS = $(MAKE) -f eco/eco2/views.mk
+
+.PHONY: eco2-handoff eco2-views eco2-handoff-check eco2-own-checks eco2-check-targets eco2-clock-report signoff-eco2
+
+eco2-handoff: eco2
+	$(ECO2_VIEWS) handoff
+
+eco2-views: eco2
+	$(ECO2_VIEWS) views
+
+eco2-handoff-check: eco2
+	$(ECO2_VIEWS) handoff-check handoff-check-fault
+
+# OWN CHECKS
+# Scan flush through every chain, the four-state run of the patched bench, Vt
+# mix and GDS layers on the ECO database, and the targets with it as the
+# placed design, the spares that the change took named.
+eco2-own-checks: eco2 eco2-check-targets eco2-layers-fault
+	$(MAKE) own-checks CHECK_NETLIST=$(ECO2_DIR)/9_final.v CHECK_DB=$(ECO2_DIR)/9_final.odb \
+	  CHECK_GDS=$(ECO2_DIR)/9_final.gds CHECK_DIR=$(ECO2_DIR)/checks XCHECK_BENCH=$(ECO2_SRC)/tests/xcheck_tb.sv
+
+eco2-check-targets: eco2 eco2-source $(BUILD_DIR)/2_floorplan.odb
+	@mkdir -p $(ECO2_LOG_DIR)
+	USED_SPARES="$(ECO2_DIR)/8_eco_spares.txt $(ECO2_DIR)/8_eco_hold.txt" FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
+	  PLACE_DB=$(ECO2_DIR)/9_final.odb PINS=flow/pins/smem.pins \
+	  $(OPENROAD_CMD) -log $(ECO2_LOG_DIR)/check_targets.log flow/check_targets.tcl
+	python3 flow/checks/listed_misses.py --log $(ECO2_LOG_DIR)/check_targets.log --key targets-eco2 --pending signoff/pending
+
+# Clock arrival of the new registers, on sign-off's extraction of the ECO
+eco2-clock-report: eco2
+	@mkdir -p $(ECO2_DIR)/checks
+	for corner in slow:SS fast:FF; do \
+	  spef=$(SIGNOFF_OUT)/eco2_full/parasitics/$${corner#*:}.spef; corner=$${corner%:*}; \
+	  test -s $$spef || { echo "eco2-clock-report: no $$spef"; exit 1; }; \
+	  VIEW_CORNER=$$corner CHECK_DB=$(ECO2_DIR)/9_final.odb SPEF=$$spef SDC=constraints/smem_func.sdc \
+	    $(OPENROAD_CMD) -log $(ECO2_LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
+	  sed -n '/^corner /,$$p' $(ECO2_LOG_DIR)/clock_report_$$corner.log > $(ECO2_DIR)/checks/clock_report_$$corner.txt; \
+	  cat $(ECO2_DIR)/checks/clock_report_$$corner.txt; \
+	done
+
+# SIGN-OFF
+signoff-eco2: eco2-handoff
+	$(MAKE) eco2-own-checks eco2-handoff-check
+	signoff run $(ECO2_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/eco2_full
+	$(MAKE) eco2-clock-report

@@ -6,14 +6,13 @@ module smem_eco2_patch (
   input  wire       request_sync_n,    // u_regs.request_sync
   input  wire       ack_core_n,        // u_regs.ack_core
   input  wire       request_q_n,       // u_regs.request_q
-  input  wire       reg_reset,         // QN of u_regs.reg_rst_n_sync
   input  wire       core_reset,        // QN of core_rst_n_sync
 
   // ports
-  input  wire       reg_req,
   input  wire       reg_wdata_3,
 
   // release 4.0 next-state nets
+  input  wire       request_q_next,    // u_regs.request_q D
   input  wire       read_hold_3_next,
   input  wire       read_hold_8_next,
   input  wire [1:0] peak_entries_next,
@@ -38,7 +37,10 @@ module smem_eco2_patch (
   wire       peak_read_clear = ~peak_read_clear_n;
   wire       clear_peak = access & write_n & select_peak & peak_read_clear;
   wire       write_ctrl = access & ~write_n & select_ctrl;
-  wire       take = reg_req & request_q_n & ~reg_reset;
+  // The take term reads reg_req through request_q's next state, which is
+  // reg_req outside the register reset. The net behind reg_req's port buffer
+  // runs on M6 and M7, and routing it again would change those masks.
+  wire       take = request_q_next & request_q_n;
 
   // INPUT BUFFER
   // reg_wdata[3] had no load in release 4.0, so it gets its port buffer here.

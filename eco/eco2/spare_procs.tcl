@@ -161,6 +161,23 @@ proc hold_nets {} {
   }
 }
 
+# Layers of a net's wires among those given
+proc wire_layers {net layers} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      if {$layer in $layers && $layer ni $found} {
+        lappend found $layer
+      }
+    }
+  }
+  rename $decoder ""
+  return $found
+}
+
 # NO CELL CHANGED, CHANGED NETS
 # No cell may be added, removed, moved or resized. A net whose pins changed
 # loses its wires and is routed again; every other wire stays.
@@ -184,6 +201,7 @@ proc finish_edit {eco_dir} {
   }
 
   set changed_nets {}
+  set upper_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
@@ -194,11 +212,15 @@ proc finish_edit {eco_dir} {
     if {![info exists pins_before($name)] || $pins_before($name) ne [lsort $pins]} {
       lappend changed_nets $name
       if {[$net getWire] ne "NULL"} {
+        if {[llength [wire_layers $net {M6 M7}]]} {
+          lappend upper_nets $name
+        }
         odb::dbWire_destroy [$net getWire]
       }
     }
   }
   puts "Nets to route again: [llength $changed_nets]"
+  puts "Of them with wires on M6 or M7: [llength $upper_nets] [join $upper_nets]"
 
   global_route -end_incremental
 

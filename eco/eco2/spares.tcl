@@ -73,9 +73,8 @@ dict set sources write_n 0 [qn_net u_regs.write_q_reg]
 dict set sources request_sync_n 0 [qn_net u_regs.request_sync_reg]
 dict set sources ack_core_n 0 [qn_net u_regs.ack_core_reg]
 dict set sources request_q_n 0 [qn_net u_regs.request_q_reg]
-dict set sources reg_reset 0 [qn_net u_regs.reg_rst_n_sync_reg]
 dict set sources core_reset 0 [qn_net core_rst_n_sync_reg]
-dict set sources reg_req 0 [[$block findBTerm reg_req] getNet]
+dict set sources request_q_next 0 [d_net u_regs.request_q_reg]
 dict set sources read_hold_3_next 0 [d_net {u_regs.read_hold[3]_reg}]
 dict set sources read_hold_8_next 0 [d_net {u_regs.read_hold[8]_reg}]
 dict set sources peak_entries_next 0 [d_net {u_regs.peak_entries[0]_reg}]
@@ -116,10 +115,10 @@ dict for {name port} $patch_ports {
   }
 }
 
-# A source net may be read behind its buffers. The port nets of reg_req and
-# the flops' QN nets fan out through BUF cells, and each reader takes the
-# copy whose driver lies nearest to it. A port's own net stays behind its
-# buffer, except reg_wdata[3], which the patch buffers.
+# A source net may be read behind its buffers. The flops' QN nets fan out
+# through BUF cells, and each reader takes the copy whose driver lies nearest
+# to it. A port's own net stays behind its buffer, except reg_wdata[3], which
+# the patch buffers.
 proc buffered_copies {net keep_root} {
   set cells [expr {[llength [$net getBTerms]] ? {^(BUFx|HB)} : {^BUFx}}]
   set copies [expr {$keep_root ? [list $net] : {}}]

@@ -28,7 +28,7 @@ def read_def(path):
                 if cell == "fakeram_256x128":
                     srams.append((int(x), int(y)))
                 elif name.startswith("spare_"):
-                    spares.append((int(x), int(y), "SDFH" in cell))
+                    spares.append((name, int(x), int(y), "SDFH" in cell))
     if units is None or die is None:
         sys.exit(f"{path}: no UNITS or DIEAREA")
     if not srams or not spares:
@@ -53,8 +53,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--used", nargs="*", default=[],
+                        help="files naming the spares that a metal change took, as the third word of a line")
     args = parser.parse_args()
     units, die, srams, spares = read_def(args.def_path)
+    used = set()
+    for path in args.used:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 3 and fields[2].startswith("spare_"):
+                    used.add(fields[2])
+    unknown = used - {name for name, _, _, _ in spares}
+    if unknown:
+        sys.exit(f"{len(unknown)} used spares are not in the DEF: {' '.join(sorted(unknown))}")
     width = int(die[0] / units * SCALE) + 1
     height = int(die[1] / units * SCALE) + 1
     pixels = bytearray([24, 24, 32] * width * height)
@@ -68,11 +80,15 @@ def main():
     for x, y in srams:
         box(x / units * SCALE, y / units * SCALE, (x / units + SRAM_SIZE[0]) * SCALE,
             (y / units + SRAM_SIZE[1]) * SCALE, (150, 200, 110))
-    for x, y, flop in spares:
-        colour = (80, 200, 255) if flop else (255, 70, 70)
-        box(x / units * SCALE - 1, y / units * SCALE - 1, x / units * SCALE + 2, y / units * SCALE + 2, colour)
+    # Used spares are drawn last and larger, in yellow
+    for name, x, y, flop in sorted(spares, key=lambda spare: spare[0] in used):
+        if name in used:
+            colour, size = (255, 230, 40), 3
+        else:
+            colour, size = ((80, 200, 255) if flop else (255, 70, 70)), 1
+        box(x / units * SCALE - size, y / units * SCALE - size, x / units * SCALE + size + 1, y / units * SCALE + size + 1, colour)
     write_png(args.png, pixels, width, height)
-    print(f"{args.png}: {len(srams)} SRAMs, {len(spares)} spare cells, {width} x {height} pixels")
+    print(f"{args.png}: {len(srams)} SRAMs, {len(spares)} spare cells, {len(used)} of them used, {width} x {height} pixels")
 
 
 if __name__ == "__main__":
