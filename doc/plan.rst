@@ -647,12 +647,15 @@ term added:
      - ``reg_wdata[3]`` on a take, else held
 
 The terms read the address, direction and handshake registers from their QN
-pins, the core and register resets, ``reg_req`` behind its port buffer, and
-the old next-state nets, which the patch cuts at the data pins. Yosys maps the
-logic to NAND, NOR, AOI and OAI gates and inverters, of which the register
-block's two groups hold 24 to 12 each, against 6 of each AND2, OR2, XOR2 and
-BUF. ``reg_wdata[3]`` had no load in release 4.0, so it gets a spare BUFx2 as
-its port buffer. The patch is 35 gates and one buffer:
+pins, the core reset and the old next-state nets, which the patch cuts at the
+data pins. The take of a new request reads ``request_q``'s next-state net,
+which is ``reg_req`` outside the register reset, and not the net behind
+``reg_req``'s port buffer: that net runs on M6 and M7 to the west edge, and in
+a trial routing it again changed both layers. Yosys maps the logic to NAND,
+NOR, AOI and OAI gates and inverters, of which the register block's two groups
+hold 24 to 12 each, against 6 of each AND2, OR2, XOR2 and BUF.
+``reg_wdata[3]`` had no load in release 4.0, so it gets a spare BUFx2 as its
+port buffer. The patch is 37 gates and one buffer:
 
 .. list-table::
    :header-rows: 1
@@ -661,18 +664,18 @@ its port buffer. The patch is 35 gates and one buffer:
      - Used
      - In the register block's groups
    * - INVx1
-     - 8
+     - 11
      - 24
    * - NAND2x1
-     - 12
+     - 9
      - 18
    * - NOR2x1
-     - 10
+     - 12
      - 18
-   * - OAI21x1
+   * - AOI21x1
      - 3
      - 12
-   * - AOI21x1
+   * - OAI21x1
      - 2
      - 12
    * - BUFx2
@@ -687,15 +690,16 @@ a TIELO net, output open), traces each spare flip-flop's clock to its port,
 and gives each patch cell the nearest free spare of its type to the mean of
 what it connects to, in three rounds. All of it lands in the two
 register-block groups, whose centres lie 5.7 and 7.5 um from the block's
-register centroid. The flip-flops keep their clock leaves and chain links, so
+register centroid, 33 cells in one and 7 in the other. The flip-flops keep their clock leaves and chain links, so
 the tree and scan order stay release 4.0's, and the new registers are named
 as the spares are.
 
-The script cuts 70 tie connections and routes 60 nets again, in place: the 36
-new nets, the 22 nets that the patch reads (its cells' pins join them) and
-the two groups' tie nets, which lose pins. The router also moves some
-neighbours' wires while it clears spacing, as ECO 1's did (62 more nets), so
-the goal for rerouted nets is twice the 60. The new wires are short and in
+The script cuts 71 tie connections and routes 61 nets again, in place: the 38
+new nets, the 21 nets that the patch reads (its cells' pins join them) and
+the two groups' tie nets, which lose pins. None of them carries M6 or M7. A
+spare buffer for hold, if a path needs one, adds three. The router also moves
+some neighbours' wires while it clears spacing, as ECO 1's did (62 more
+nets), so the goal for rerouted nets is twice the 61. The new wires are short and in
 the register block, so we expect M1 to M5 and V1 to V4 to change at most,
 and hold M6, M7, V5 and V6, with ``base_layers``, ``clock_tree``, ``ports``,
 ``pins``, ``pin_order`` and ``outline``, in the ``[frozen]`` table of the

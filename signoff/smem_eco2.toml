@@ -102,7 +102,7 @@ layers = ["M6", "M7", "V5", "V6"]
 reason = "ECO 2 is made in metal alone on release 4.0's spare cells, and its short nets in the register block stay below M6"
 
 # The plan's estimate, set before the build from the patch that the spare
-# script maps: 60 nets routed again (36 new, 22 read by the patch, 2 tie nets).
+# script maps: 61 nets routed again (38 new, 21 read by the patch, 2 tie nets).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -121,4 +121,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 122
