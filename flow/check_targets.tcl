@@ -433,15 +433,15 @@ if {$farthest < 0.0} {
 }
 
 # Ties, open outputs and dont_touch
-# A metal change names the spares it took in USED_SPARES (lines of which the
-# third word is a spare's name); their ties and outputs are the change's.
+# A metal change names the spares it took in the files of USED_SPARES (every
+# word spare_N_*, commas apart too); their ties and outputs are the change's.
 set used_spares {}
 if {[info exists ::env(USED_SPARES)]} {
   foreach path $::env(USED_SPARES) {
     set handle [open $path]
-    foreach line [split [read $handle] "\n"] {
-      if {[llength $line] >= 3 && [string match spare_* [lindex $line 2]]} {
-        lappend used_spares [lindex $line 2]
+    foreach word [split [read $handle] " \t\n,"] {
+      if {[regexp {^spare_[0-9]+_} $word] && $word ni $used_spares} {
+        lappend used_spares $word
       }
     }
     close $handle

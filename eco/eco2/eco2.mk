@@ -198,7 +198,7 @@ eco2-clock-report: eco2
 	done
 
 # SIGN-OFF
-signoff-eco2: eco2-handoff
+signoff-eco2: eco2-handoff eco2-synth eco2-source
 	$(MAKE) eco2-own-checks eco2-handoff-check
 	signoff run $(ECO2_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/eco2_full
 	$(MAKE) eco2-clock-report

@@ -57,7 +57,9 @@ set endpoints [lsort -unique $endpoints]
 # SPARE DELAYS
 # Each such data pin is fed through the nearest free spare BUFx2, or an
 # inverter pair where no buffer is free within 30 um.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# New routes stay on M2 to M5, so that M6, M7 and the vias up to them keep
+# release 4.0's shapes. With M6 open, one rerouted net took it in a trial.
+set_routing_layers -signal M2-M5 -clock M4-M7
 global_route -start_incremental
 lassign [free_spares] free_gates free_flops
 set dbu [$block getDbUnitsPerMicron]

@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 record_start
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# New routes stay on M2 to M5, so that M6, M7 and the vias up to them keep
+# release 4.0's shapes. With M6 open, one rerouted net took it in a trial.
+set_routing_layers -signal M2-M5 -clock M4-M7
 global_route -start_incremental
 
 # SPARE CELLS

@@ -54,16 +54,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--used", nargs="*", default=[],
-                        help="files naming the spares that a metal change took, as the third word of a line")
+                        help="files naming the spares that a metal change took (words spare_N_*, commas apart too)")
     args = parser.parse_args()
     units, die, srams, spares = read_def(args.def_path)
     used = set()
     for path in args.used:
         with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if len(fields) >= 3 and fields[2].startswith("spare_"):
-                    used.add(fields[2])
+            for word in re.split(r"[\s,]+", handle.read()):
+                if re.match(r"spare_\d+_", word):
+                    used.add(word)
     unknown = used - {name for name, _, _, _ in spares}
     if unknown:
         sys.exit(f"{len(unknown)} used spares are not in the DEF: {' '.join(sorted(unknown))}")
