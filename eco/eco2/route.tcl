@@ -15,13 +15,6 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 }
 
-# The release's script opens M2 to M7 to the global router; ECO 2 keeps M6
-# and M7 as release 4.0 left them.
-rename set_routing_layers eco2_set_routing_layers
-proc set_routing_layers {args} {
-  eco2_set_routing_layers -signal M2-M5 -clock M4-M7
-}
-
 rename define_corners eco2_define_corners
 rename read_liberty eco2_read_liberty
 proc define_corners {args} {}
