@@ -400,10 +400,11 @@ signoff: final handoff
 # The floorplan, scan and spare targets on the final database, where the spare
 # flip-flops hang on leaves of the built tree. Port buffers and SRAM gates are
 # placed after the spares, and some lie beyond the spares' distance limit.
-# Each failing item must stand in signoff/pending as targets-final/ITEM, and a
-# log with an item that is not listed must fail.
+# The check's own status is ignored; each failing item must stand in
+# signoff/pending as targets-final/ITEM, the log must end on the check's count,
+# and a log with an item that is not listed must fail.
 check-targets-final: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/2_floorplan.odb
-	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/9_final.odb PINS=flow/pins/smem.pins \
+	-FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/9_final.odb PINS=flow/pins/smem.pins \
 	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets_final.log flow/check_targets.tcl
 	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets_final.log --key targets-final --pending signoff/pending
 	! python3 flow/checks/listed_misses.py --log tests/cases/targets_final_unlisted.log --key targets-final --pending signoff/pending

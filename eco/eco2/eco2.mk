@@ -180,7 +180,7 @@ eco2-own-checks: eco2 eco2-check-targets eco2-layers-fault
 
 eco2-check-targets: eco2 eco2-source $(BUILD_DIR)/2_floorplan.odb
 	@mkdir -p $(ECO2_LOG_DIR)
-	USED_SPARES="$(ECO2_DIR)/8_eco_spares.txt $(ECO2_DIR)/8_eco_hold.txt" FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
+	-USED_SPARES="$(ECO2_DIR)/8_eco_spares.txt $(ECO2_DIR)/8_eco_hold.txt" FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
 	  PLACE_DB=$(ECO2_DIR)/9_final.odb PINS=flow/pins/smem.pins \
 	  $(OPENROAD_CMD) -log $(ECO2_LOG_DIR)/check_targets.log flow/check_targets.tcl
 	python3 flow/checks/listed_misses.py --log $(ECO2_LOG_DIR)/check_targets.log --key targets-eco2 --pending signoff/pending

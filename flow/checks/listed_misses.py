@@ -5,6 +5,7 @@ import re
 import sys
 
 VERDICT = re.compile(r"^(pass|FAIL) (\S+): (.*)$")
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
 def main():
@@ -23,8 +24,12 @@ def main():
 
     verdicts = 0
     failed = set()
+    summary = None
     with open(args.log) as handle:
         for line in handle:
+            totals = SUMMARY.match(line.strip())
+            if totals:
+                summary = (int(totals.group(1)), int(totals.group(2)))
             match = VERDICT.match(line.rstrip("\n"))
             if not match:
                 continue
@@ -35,6 +40,9 @@ def main():
                 print(f"FAIL {match.group(2)} ({state}): {match.group(3)}")
     if not verdicts:
         sys.exit(f"{args.log}: no verdict lines")
+    # The check ends on its own count; without it the run stopped early.
+    if summary is None or summary != (verdicts - len(failed), len(failed)):
+        sys.exit(f"{args.log}: no closing count, or one that disagrees with the {verdicts} verdict lines")
 
     unlisted = sorted(failed - set(listed))
     stale = sorted(set(listed) - failed)
