@@ -251,9 +251,23 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off: run signoff-twelfth ended in SIGNOFF PASS as release
-3.1, ECO 1 on release 3.0's database (commit 6ad8938's stage inputs), and the
-sign-off pending list is empty. The views are those of the ECO database.
+The block is signed off as release 4.1: run signoff-fifteenth ended in SIGNOFF
+PASS, ECO 2 made in metal alone on release 4.0's final database. The views are
+those of the ECO database. The sign-off pending list holds only the project's
+own spare-distance rows (README, Open items).
+
+Masks of release 4.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 changes nine masks against release 4.0, from a layer-by-layer
+comparison of the two GDS files (run signoff-fifteenth):
+
+* M1, M2, M3, M4 and M5
+* V1, V2, V3 and V4
+
+Every base layer (well to V0, the Vt and SDT layers), V5, M6, V6 and M7 are
+release 4.0's. A chip built on release 4.0's masks takes release 4.1 by these
+nine alone.
 
 These known weaknesses stand (README, Known weaknesses):
 
@@ -402,29 +416,29 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-twelfth is
-the release 3.1 sign-off run, signed off, of ECO 1 on release 3.0's database
-(stage inputs of commit 6ad8938). Rows marked derived are computed from the row above them.
+Figures come from the run named in the second column. Run signoff-fifteenth is
+the release 4.1 sign-off run, signed off, of ECO 2 on release 4.0's database.
+Rows marked derived are computed from the row above them.
 
-======================================  ================  ============================================
-Figure                                  Run               Value
-======================================  ================  ============================================
-Setup WNS, func SS / TT / FF            signoff-twelfth   +26.7 / +137.1 / +190.4 ps
-Hold WNS, func SS / TT / FF             signoff-twelfth   +13.8 / +13.0 / +9.0 ps
-Setup WNS, shift SS                     signoff-twelfth   +302.2 ps
-Mean register arrival (sign-off's)      signoff-twelfth   380 ps at SS, 283 ps at TT, 228 ps at FF
-Port registers from the mean arrival    signoff-twelfth   16.8 ps at SS (sign-off 45.5 ps, plan 30 ps)
-Clock slew at TT (limit 60 ps)          signoff-twelfth   46.3 ps
-Data slew at SS (limit 320 ps)          signoff-twelfth   316.6 ps
-Ports without a buffer                  signoff-twelfth   none
-Workload power at TT, of which SRAMs    signoff-twelfth   98.2 mW, 63.6 mW
-Supply current per rail at 0.7 V        derived           about 140 mA (from the power above)
-Static IR drop, worst rail              signoff-twelfth   7.5 mV, 1.07%
-Chip share of the 3% limit              derived           13.5 mV, 1.93% (3% less the drop above)
-Indexed rate, one block, one round      signoff-twelfth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-twelfth   five of 1,780 flip-flops, two of 1,781, one of 50
-Placed cells, cell area, utilization    signoff-twelfth   56,345, 8,619 um2, 50.0%
-SLVT share, RVT cells                   signoff-twelfth   1.62% (own check), 29,927
-Output hold optimism of release 2.0     signoff-ninth     143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 3.1       signoff-twelfth   none over 1 ps (handoff-check, 88 items)
-======================================  ================  ============================================
+======================================  ==================  ============================================
+Figure                                  Run                 Value
+======================================  ==================  ============================================
+Setup WNS, func SS / TT / FF            signoff-fifteenth   +32.5 / +139.4 / +192.6 ps
+Hold WNS, func SS / TT / FF             signoff-fifteenth   +17.7 / +11.8 / +9.3 ps
+Setup WNS, shift SS                     signoff-fifteenth   +167.5 ps
+Mean register arrival (sign-off's)      signoff-fifteenth   289 ps at SS, 223 ps at TT, 188 ps at FF
+Port registers from the mean arrival    signoff-fifteenth   28.8 ps at SS (sign-off 45.5 ps)
+Clock slew at TT (limit 60 ps)          signoff-fifteenth   39.1 ps
+Data slew at SS (limit 320 ps)          signoff-fifteenth   308.3 ps
+Ports without a buffer                  signoff-fifteenth   none
+Workload power at TT, of which SRAMs    signoff-fifteenth   98.1 mW, 63.6 mW
+Supply current per rail at 0.7 V        derived             about 140 mA (from the power above)
+Static IR drop, worst rail              signoff-fifteenth   9.5 mV, 1.36%
+Chip share of the 3% limit              derived             11.5 mV, 1.64% (3% less the drop above)
+Indexed rate, one block, one round      signoff-fifteenth   4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-fifteenth   six of 1,786 flip-flops, one of 1,783, one of 52
+Placed cells, cell area, utilization    signoff-fifteenth   57,218, 8,736 um2, 50.3%
+SLVT share                              signoff-fifteenth   1.51% (own check)
+Output hold optimism of release 2.0     signoff-ninth       143.3 / 80.3 ps at SS / FF (``seq_stall``)
+Worst model optimism, release 4.1       signoff-fifteenth   none over 1 ps (handoff-check, 88 items)
+======================================  ==================  ============================================

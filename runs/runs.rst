@@ -622,3 +622,29 @@ something.
      - 2,763
      - 289 (mean register arrival at SS), skew 52
      - 75.9 (mean register arrival at SS)
+   * - signoff-fifteenth (release 4.1, ECO 2 in metal alone on release 4.0's final database)
+     - ECO stage inputs of d717836 on release 4.0's database, views and record at the release commit
+     - ``signoff run signoff/smem_eco2.toml --release``, SIGNOFF PASS (31 checks); base configuration --release PASS (29)
+     - +32.5
+     - 0
+     - +9.3 (FF; +17.7 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,736 (57,218 cells, 41 spares connected, 0 added)
+     - signoff-fifteenth
+     - 2,763 and 1 spare buffer
+     - 289 (mean register arrival at SS), skew 52
+     - 75.9 (mean register arrival at SS)
+   * - signoff-fifteenth, second build (clean build of release 4.0 from an empty folder, then ECO 2)
+     - d717836 and the target-check fix of 09fa5c4, 8 threads
+     - ``make signoff-eco2``, SIGNOFF FAIL on rebuilt and record alone (views and rows are the release build's)
+     - +36.7
+     - 0
+     - +4.0 (FF, a release 4.0 path of that build; +12.8 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,693 (56,828 cells, 40 spares connected, 0 added)
+     - signoff-fifteenth
+     - not recorded
+     - 286 (mean register arrival at SS), skew 51
+     - 75.9 (mean register arrival at SS)

@@ -186,10 +186,12 @@ eco2-check-targets: eco2 eco2-source $(BUILD_DIR)/2_floorplan.odb
 	python3 flow/checks/listed_misses.py --log $(ECO2_LOG_DIR)/check_targets.log --key targets-eco2 --pending signoff/pending
 
 # Clock arrival of the new registers, on sign-off's extraction of the ECO
+ECO2_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/eco2_full
+
 eco2-clock-report: eco2
 	@mkdir -p $(ECO2_DIR)/checks
 	for corner in slow:SS fast:FF; do \
-	  spef=$(SIGNOFF_OUT)/eco2_full/parasitics/$${corner#*:}.spef; corner=$${corner%:*}; \
+	  spef=$(ECO2_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef; corner=$${corner%:*}; \
 	  test -s $$spef || { echo "eco2-clock-report: no $$spef"; exit 1; }; \
 	  VIEW_CORNER=$$corner CHECK_DB=$(ECO2_DIR)/9_final.odb SPEF=$$spef SDC=constraints/smem_func.sdc \
 	    $(OPENROAD_CMD) -log $(ECO2_LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
