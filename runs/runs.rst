@@ -623,7 +623,7 @@ something.
      - 289 (mean register arrival at SS), skew 52
      - 75.9 (mean register arrival at SS)
    * - signoff-fifteenth (release 4.1, ECO 2 in metal alone on release 4.0's final database)
-     - ECO stage inputs of d717836 on release 4.0's database, views and record at the release commit
+     - ECO stage inputs of d717836 on release 4.0's database, views and record in 756c9be
      - ``signoff run signoff/smem_eco2.toml --release``, SIGNOFF PASS (31 checks); base configuration --release PASS (29)
      - +32.5
      - 0

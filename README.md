@@ -53,8 +53,8 @@ listed in [runs/runs.rst](runs/runs.rst).
 ## Releases
 
 * **4.1** (run signoff-fifteenth): ECO 2 on release 4.0's final database.
-  `make signoff` at the release commit named in the runs table builds release
-  4.0 and then ECO 2, and signs off both.
+  Commit 756c9be holds its views and record; `make signoff` there builds
+  release 4.0 and then ECO 2, and signs off both.
 * **4.0** (run signoff-fourteenth): stage inputs of commit 24ab62d; commit
   1e4060e holds its views and record. Later commits build the same stages.
 * **3.1** (run signoff-twelfth): ECO 1 on release 3.0. Commit 87c0b06 builds
