@@ -648,3 +648,16 @@ something.
      - not recorded
      - 286 (mean register arrival at SS), skew 51
      - 75.9 (mean register arrival at SS)
+   * - signoff-fifteenth, third build (``make signoff`` in one command from an empty folder, new machine)
+     - 7d576fa, 8 threads
+     - base SIGNOFF PASS (29); ECO 2 SIGNOFF FAIL on rebuilt alone (30 passed)
+     - +38.3
+     - 0
+     - +8.0 (FF; +21.6 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,728 (57,159 cells, 41 spares connected, 0 added)
+     - eco2-third-build
+     - not recorded
+     - 285 (mean register arrival at SS, sign-off's figure)
+     - 76.0 (mean register arrival at SS, sign-off's figure)

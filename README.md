@@ -54,7 +54,9 @@ listed in [runs/runs.rst](runs/runs.rst).
 
 * **4.1** (run signoff-fifteenth): ECO 2 on release 4.0's final database.
   Commit 756c9be holds its views and record; `make signoff` there builds
-  release 4.0 and then ECO 2, and signs off both.
+  release 4.0 and then ECO 2, and signs off both. On a new machine, from an
+  empty folder at 7d576fa, it passed release 4.0 and failed ECO 2 on
+  `rebuilt` alone (`runs/eco2-third-build.rst`).
 * **4.0** (run signoff-fourteenth): stage inputs of commit 24ab62d; commit
   1e4060e holds its views and record. Later commits build the same stages.
 * **3.1** (run signoff-twelfth): ECO 1 on release 3.0. Commit 87c0b06 builds
@@ -70,8 +72,8 @@ Open items, each in `signoff/pending` with its figure:
   spares) lie up to 38.6 um from a spare group, against 30 um in the plan.
   `make signoff` reports it and goes on.
 * Builds differ from the tree stage on, so only the build that wrote `views/`
-  passes the rebuilt check. A second clean build made the same ECO by query
-  and failed only rebuilt and record.
+  passes the rebuilt check. Two more clean builds made the same ECO by query;
+  the second failed only rebuilt and record, the third only rebuilt.
 * SRAM clock leads at FF are 9 to 40 ps against the 50 ps aimed at.
 
 Known weaknesses:
@@ -85,6 +87,10 @@ Known weaknesses:
 * `PEAK_ENTRIES` never reads above 2 in one block at any depth.
 * SRAM timing rests on a typical-only abstract. drc ran on 87 of the die's 435
   windows, as sign-off draws them.
+* ECO 2 re-makes M5 and V4: the router took two nets up to M5. Holding the
+  ECO's global routes to M2 to M4 did not keep them, and a detailed router
+  held there stopped (DRT-0415); the scratch session with held wires was not
+  tried (`runs/eco2-third-build.rst`).
 * The tree stage's comment on gated branches still describes the tool's tree
   builder.
 
