@@ -239,7 +239,7 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CE
 SIGNOFF_CONFIG := signoff/smem.toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-check: check-model check-array check-function check-placed check-early check-targets check-eco2
+check: check-model check-array check-function check-placed check-early check-targets
 	@echo "check: all passed"
 
 check-model:
@@ -383,7 +383,6 @@ sram-clocks: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/sram_clocks
 	$(OPENROAD_CMD) -log $(LOG_DIR)/sram_clocks.log flow/sram_clocks.tcl
 
 include flow/handoff.mk
-include eco/eco2/eco2.mk
 -include formal/formal.mk
 
 # SIGN-OFF
@@ -394,7 +393,6 @@ signoff: final handoff
 	$(MAKE) own-checks check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) clock-report check-targets-final
-	$(MAKE) signoff-eco2
 	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets_final.log --key targets-final --pending signoff/pending
 
 # The floorplan, scan and spare targets on the final database, where the spare

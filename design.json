@@ -58,7 +58,8 @@
       "+test=registers",
       "+test=mixed",
       "+test=workload",
-      "+test=peak"
+      "+test=peak",
+      "+test=peak_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -524,9 +524,8 @@ counters alone. The outcomes where events meet are these:
 
 ``CTRL[3]`` came in as ECO 2 on release 4.0's routed database (release 4.1),
 together with revision 0x03 in ``ID[15:8]`` (0x534D0303 at ``RETURN_DEPTH``
-3). The change is made in metal alone, from the spare cells that release 4.0
-carries. The RTL of the main line stays release 4.0's, with revision 0x02 and
-``CTRL[3]`` reading 0, and the build applies the change to a copy of it.
+3), made in metal alone from the spare cells that release 4.0 carries. From
+release 5.0 on, clearing reads are in the RTL, and ``ID`` keeps revision 0x03.
 
 Scan
 ----

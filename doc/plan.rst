@@ -621,9 +621,10 @@ ECO 2
 Release 4.0's masks are taken as made, so ECO 2 (interface, Peak entries) is
 made in metal alone on release 4.0's final database, with the spares that it
 carries. The change adds ``CTRL[3]``, which makes a read of ``PEAK_ENTRIES``
-clear it, and takes the revision in ``ID[15:8]`` to 0x03. Main's RTL stays
-release 4.0's, and the patched RTL, model, bench and traces are built from
-``eco/eco2``.
+clear it, and takes the revision in ``ID[15:8]`` to 0x03. Release 4.1's RTL
+stayed release 4.0's, and the patched RTL, model, bench and traces were built
+from ``eco/eco2``. That folder and its make rules are in commit 7d576fa, which
+builds release 4.1; from release 5.0 the change is in the RTL itself.
 
 We write the change as logic between release 4.0's registers and ports
 (``eco/eco2/patch.v``) rather than copying the resynthesized cones whole,

@@ -4,9 +4,9 @@ import sys
 from pathlib import Path
 
 from smem_model import (
-    ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, ERROR_COUNT, ID, IDLE, INDEXED,
-    IRREGULAR_COUNT, LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT, STALL_COUNT,
-    STATUS, WORD_MASK, Inputs, Sequencer, SmemModel, select_rounds,
+    ADDRESS_MASK, COUNTERS, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, CTRL_PEAK_READ_CLEAR, ERROR_COUNT, ID, IDLE,
+    INDEXED, IRREGULAR_COUNT, LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT,
+    STALL_COUNT, STATUS, WORD_MASK, Inputs, Sequencer, SmemModel, select_rounds,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -487,9 +487,9 @@ def peak_pair(t):
     return peak
 
 
-def reset_case(t, delay, length, traffic):
-    t.write(CTRL, CTRL_ENABLE | CTRL_GATES)
-    t.stream(STREAM_CONTROL, CTRL_ENABLE | CTRL_GATES, CTRL_ENABLE)
+def reset_case(t, delay, length, traffic, control=CTRL_ENABLE | CTRL_GATES):
+    t.write(CTRL, control)
+    t.stream(STREAM_CONTROL, control, CTRL_ENABLE)
     t.reset(delay, length)
     traffic()
     random_traffic(t, 30, weights=BUSY)
@@ -531,9 +531,11 @@ def scenario_core_reset(t):
         reset_case(t, delay, 6, waiting)
     reset_case(t, 14, 5, mixed)
 
-    # The reset falls while a pair holds two entries, and one vector follows it.
-    t.clear_counters()
+    # The reset falls while a pair holds two entries, and one vector follows it. Clearing reads are on before the
+    # reset and off after it.
+    t.write(CTRL, CTRL_ENABLE | CTRL_CLEAR | CTRL_PEAK_READ_CLEAR)
     peak_pair(t)
+    assert t.read(PEAK_ENTRIES) == 0
     t.reset(8, 5)
     t.indexed(LANE_BINS)
     t.indexed(LANE_BINS)
@@ -543,7 +545,11 @@ def scenario_core_reset(t):
     t.indexed(LANE_BINS)
     t.drain()
     assert t.read(PEAK_ENTRIES) == 1
+    assert t.read(PEAK_ENTRIES) == 1
     t.read_counters()
+
+    # clearing reads on when the reset falls
+    reset_case(t, 10, 6, waiting, CTRL_ENABLE | CTRL_GATES | CTRL_PEAK_READ_CLEAR)
 
 
 def scenario_reg_reset(t):
@@ -561,9 +567,11 @@ def scenario_reg_reset(t):
     t.read_counters()
 
     # The peak is raised before the register resets, and the traffic under them never has two entries in use.
+    # Clearing reads stay on through the resets.
     t.clear_counters()
     peak = peak_pair(t)
-    t.note(stream=(STREAM_CONTROL, CTRL_ENABLE, CTRL_ENABLE))
+    t.write(CTRL, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR)
+    t.note(stream=(STREAM_CONTROL, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR))
     t.mark("reg_reset", True)
     t.idle(1)
     t.mark("reg_reset", False)
@@ -571,6 +579,8 @@ def scenario_reg_reset(t):
         present_kind(t, t.rng.choice(("linear", "even", "indexed", "idle")))
         t.drain()
     assert t.read(PEAK_ENTRIES) == peak
+    assert t.read(PEAK_ENTRIES) == 0
+    assert t.read(CTRL) == CTRL_ENABLE | CTRL_PEAK_READ_CLEAR
     t.read_counters()
 
 
@@ -594,7 +604,7 @@ def scenario_registers(t):
     rng = t.rng
     t.fill()
     t.clear_counters()
-    assert t.read(ID) >> 8 == 0x534D02
+    assert t.read(ID) >> 8 == 0x534D03
     t.read(CTRL)
     t.read(STATUS)
     t.read_counters()
@@ -657,6 +667,46 @@ def scenario_registers(t):
     t.drain()
     t.read(STATUS)
     t.read_counters()
+
+    # clearing reads
+    t.write(CTRL, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR)
+    assert t.read(CTRL) == CTRL_ENABLE | CTRL_PEAK_READ_CLEAR
+    peak_pair(t)
+    assert t.read(PEAK_ENTRIES) == 0
+    t.indexed(LANE_BINS)
+    t.drain()
+    for address in (ID, CTRL, STATUS) + COUNTERS + UNMAPPED:
+        t.read(address)
+    for value in (0, CTRL_CLEAR, 7, WORD_MASK):
+        t.write(PEAK_ENTRIES, value)
+    assert t.read(PEAK_ENTRIES) == 1
+    assert t.read(PEAK_ENTRIES) == 0
+
+    # clearing read with counting off
+    t.indexed(LANE_BINS)
+    t.drain()
+    t.write(CTRL, CTRL_PEAK_READ_CLEAR)
+    t.indexed(LANE_BINS)
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 1
+    assert t.read(PEAK_ENTRIES) == 0
+    t.indexed(LANE_BINS)
+    t.drain()
+    assert t.read(PEAK_ENTRIES) == 0
+
+    # set together with a clear, then cleared
+    t.write(CTRL, CTRL_ENABLE)
+    peak = peak_pair(t)
+    t.write(CTRL, CTRL_ENABLE | CTRL_CLEAR | CTRL_PEAK_READ_CLEAR)
+    assert t.read(CTRL) == CTRL_ENABLE | CTRL_PEAK_READ_CLEAR
+    assert t.read(PEAK_ENTRIES) == 0
+    peak_pair(t)
+    assert t.read(PEAK_ENTRIES) == 0
+    t.write(CTRL, CTRL_ENABLE | CTRL_GATES)
+    assert t.read(CTRL) == CTRL_ENABLE | CTRL_GATES
+    assert peak_pair(t) == peak
+    assert t.read(PEAK_ENTRIES) == peak
 
 
 PITCH = 61

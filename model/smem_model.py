@@ -22,11 +22,12 @@ STALL_COUNT = 0x20
 ERROR_COUNT = 0x24
 PEAK_ENTRIES = 0x28
 COUNTERS = (LINEAR_COUNT, IRREGULAR_COUNT, ROUND_COUNT, MERGE_COUNT, STALL_COUNT, ERROR_COUNT)
-ID_PREFIX = 0x534D02
+ID_PREFIX = 0x534D03
 CTRL_RESET = 0x1
 CTRL_ENABLE = 0x1
 CTRL_CLEAR = 0x2
 CTRL_GATES = 0x4
+CTRL_PEAK_READ_CLEAR = 0x8
 
 # PIPELINE DISTANCES IN EDGES
 FAST_TO_OUTPUT = 8      # P0 to R3
@@ -244,6 +245,7 @@ class SmemModel:
         self.ctrl = CTRL_RESET
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.peak = 0
+        self.peak_cleared = False   # a clear in this cycle, which is then not counted
 
     @property
     def in_reset(self):
@@ -287,8 +289,9 @@ class SmemModel:
         return sum(1 for entry in self.entries if entry[1] is None or entry[1] >= edge)
 
     def _edge(self, edge, inputs, before):
-        if self.ctrl & CTRL_ENABLE:
+        if self.ctrl & CTRL_ENABLE and not self.peak_cleared:
             self.peak = max(self.peak, before.entries)
+        self.peak_cleared = False
         if before.stall:
             self._count(STALL_COUNT)
         if inputs.mode == RESERVED and not before.stall:
@@ -381,16 +384,21 @@ class SmemModel:
         if address == STATUS:
             return self.output.status
         if address == PEAK_ENTRIES:
-            return self.peak
+            peak = self.peak
+            if self.ctrl & CTRL_PEAK_READ_CLEAR:
+                self.peak = 0
+                self.peak_cleared = True
+            return peak
         return self.counters.get(address, 0)
 
     def reg_write(self, address, data):
         assert not self.in_reset
         if address == CTRL:
-            self.ctrl = data & (CTRL_ENABLE | CTRL_GATES)
+            self.ctrl = data & (CTRL_ENABLE | CTRL_GATES | CTRL_PEAK_READ_CLEAR)
             if data & CTRL_CLEAR:
                 self.counters = dict.fromkeys(COUNTERS, 0)
                 self.peak = 0
+                self.peak_cleared = True
 
 
 class Sequencer:

@@ -5,9 +5,10 @@ import pytest
 
 import make_cases
 from smem_model import (
-    ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, ERROR_COUNT, ID, INDEXED, IRREGULAR_COUNT,
-    LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT, STALL_COUNT, STATUS, UNKNOWN,
-    ArraySequencer, Inputs, Sequencer, SmemModel, merge_groups, perform_in_lane_order, perform_in_rounds, select_rounds,
+    ADDRESS_MASK, CTRL, CTRL_CLEAR, CTRL_ENABLE, CTRL_GATES, CTRL_PEAK_READ_CLEAR, ERROR_COUNT, ID, INDEXED,
+    IRREGULAR_COUNT, LANES, LINEAR, LINEAR_COUNT, MERGE_COUNT, PEAK_ENTRIES, RESERVED, ROUND_COUNT, STALL_COUNT,
+    STATUS, UNKNOWN, ArraySequencer, Inputs, Sequencer, SmemModel, merge_groups, perform_in_lane_order,
+    perform_in_rounds, select_rounds,
 )
 
 ALL_LANES = 0xFF
@@ -379,7 +380,7 @@ def test_reset_clears_counters_and_control():
 
 def test_register_map():
     model, sequencer = started(depth=3)
-    assert sequencer.register(ID) == 0x534D0203
+    assert sequencer.register(ID) == 0x534D0303
     assert sequencer.register(0x0C) == 0
     assert sequencer.register(0xFC) == 0
     sequencer.present(one_bank_rows(3))
@@ -430,6 +431,71 @@ def test_peak_entries():
     sequencer.reset_plan = {model.cycle + 2: 0, model.cycle + 8: 1}
     sequencer.idle(20)
     assert sequencer.register(PEAK_ENTRIES) == 0
+
+
+def test_peak_clearing_read():
+    model, sequencer = started(depth=3)
+    sequencer.register(CTRL, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR | CTRL_GATES)
+    assert sequencer.register(CTRL) == CTRL_ENABLE | CTRL_PEAK_READ_CLEAR | CTRL_GATES
+    sequencer.present(bins_vector(0))
+    sequencer.present(bins_vector(1))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 2
+    assert sequencer.register(PEAK_ENTRIES) == 0
+
+    # other reads and writes leave it
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    for address in (ID, CTRL, STATUS, LINEAR_COUNT, 0x2C):
+        sequencer.register(address)
+    sequencer.register(PEAK_ENTRIES, 0)
+    assert sequencer.register(PEAK_ENTRIES) == 1
+
+    # counting off
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    sequencer.register(CTRL, CTRL_PEAK_READ_CLEAR)
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 1
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 0
+
+    # bit 3 off again
+    sequencer.register(CTRL, CTRL_ENABLE)
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 1
+    assert sequencer.register(PEAK_ENTRIES) == 1
+
+
+def test_peak_clearing_read_cycle():
+    """A read in the first or last cycle of an entry returns the peak before it, and that cycle is not counted."""
+    model, sequencer = started(depth=3)
+    sequencer.register(CTRL, CTRL_ENABLE | CTRL_CLEAR | CTRL_PEAK_READ_CLEAR)
+    for offset, read, after in ((9, 1, 0), (3, 0, 1)):
+        taken = sequencer.present(bins_vector(0))
+        while model.cycle < taken + offset:
+            model.step(Inputs())
+        assert model.output.entries == 1
+        assert model.reg_read(PEAK_ENTRIES) == read
+        sequencer.drain()
+        assert sequencer.register(PEAK_ENTRIES) == after
+
+
+def test_peak_clearing_read_and_resets():
+    model, sequencer = started(depth=3)
+    sequencer.register(CTRL, CTRL_ENABLE | CTRL_PEAK_READ_CLEAR)
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    sequencer.reset_plan = {model.cycle + 2: 0, model.cycle + 8: 1}
+    sequencer.idle(20)
+    assert sequencer.register(CTRL) == CTRL_ENABLE
+    sequencer.present(bins_vector(0))
+    sequencer.drain()
+    assert sequencer.register(PEAK_ENTRIES) == 1
+    assert sequencer.register(PEAK_ENTRIES) == 1
 
 
 def test_peak_entries_follow_status():

@@ -22,8 +22,9 @@ revision 0x03 (interface, Clearing reads; plan, ECO 2). No cell was added,
 removed, moved or resized. 41 spares in the register block's two groups were
 connected, and nine masks changed: M1 to M5 and V1 to V4. M6, M7, V5, V6 and
 every base layer are release 4.0's. The hand-off views in `views/` are
-release 4.1's. Main's `rtl/`, `tb/`, `model/` and `tests/` stay release 4.0's;
-`eco/eco2` holds the change and the scripts that make it.
+release 4.1's. Release 4.1's change is now in main's RTL, model, bench and
+traces, for release 5.0 (a 1.2 GHz speed grade on a new base, under way); the
+new base is not yet built, so the figures below are release 4.1's.
 
 ## Targets and results
 
@@ -53,8 +54,8 @@ listed in [runs/runs.rst](runs/runs.rst).
 ## Releases
 
 * **4.1** (run signoff-fifteenth): ECO 2 on release 4.0's final database.
-  Commit 756c9be holds its views and record; `make signoff` there builds
-  release 4.0 and then ECO 2, and signs off both. On a new machine, from an
+  Commit 756c9be holds its views and record; `make signoff` at commit
+  7d576fa builds release 4.0 and then ECO 2, and signs off both. On a new machine, from an
   empty folder at 7d576fa, it passed release 4.0 and failed ECO 2 on
   `rebuilt` alone (`runs/eco2-third-build.rst`).
 * **4.0** (run signoff-fourteenth): stage inputs of commit 24ab62d; commit
@@ -109,22 +110,18 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the model tests, the two-block bench of the sequencer rule, sign-off's
-`lock`, `design`, `bench`, `coverage` and `mutants` checks on the RTL and on
-ECO 2's patched copy, and the flow through placement with its own checks and
+`lock`, `design`, `bench`, `coverage` and `mutants` checks on the RTL, and the flow through placement with its own checks and
 `signoff run --early`.
 
-`make signoff` builds release 4.0 from the RTL (`make final`), its hand-off,
-own checks and sign-off, then ECO 2 (`make eco2`: patch, spares, route in
-place, hold on spare buffers, final database, GDS and the layer comparison
-with release 4.0) and its hand-off, own checks and sign-off. `NUM_THREADS`
+`make signoff` builds the block from the RTL (`make final`), its hand-off,
+own checks and sign-off. `NUM_THREADS`
 (8), `RETURN_DEPTH` (3) and `FLOORPLAN` (B) can be set on the command line;
 stages rerun when their inputs' content or the thread count changes. Run one
 make at a time in a build folder, and never a second thread count in it.
 
 | Folder | Content |
 |---|---|
-| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbenches, reference model, cases and own-check benches (release 4.0) |
-| `eco/eco2/` | ECO 2: patches to a copy of the above, the patch logic and the metal-only scripts |
+| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbenches, reference model, cases and own-check benches (ECO 2 in) |
 | `constraints/`, `flow/` | SDC by mode; technology, synthesis, stage, hand-off and check scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/`, `views/`, `runs/` | specification and notes; committed hand-off views; runs and records |
