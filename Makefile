@@ -19,7 +19,20 @@ LOG_DIR := $(BUILD_DIR)/logs
 SDC ?= constraints/smem_flow.sdc
 SDC_FILES := $(SDC) constraints/smem_func.sdc
 
-export NUM_THREADS RETURN_DEPTH FLOORPLAN PLATFORM_DIR TECH_DIR BUILD_DIR SDC
+# SPEED GRADES
+# One build serves both grades. The flow closes at the 1.2 GHz grade's period,
+# and sign-off judges the same build at 833 ps (signoff/smem_1200.toml) and at
+# 909 ps (signoff/smem.toml). The SDC reads the period from CLK_PERIOD.
+CLK_PERIOD ?= 833
+ifeq ($(filter 833 909,$(CLK_PERIOD)),)
+$(error CLK_PERIOD is 833 or 909, not $(CLK_PERIOD))
+endif
+
+# Synthesis: ABC's delay target in ps, and the adders' prefix network
+ABC_DELAY ?= 833
+ADDER ?=
+
+export NUM_THREADS RETURN_DEPTH FLOORPLAN PLATFORM_DIR TECH_DIR BUILD_DIR SDC CLK_PERIOD ABC_DELAY ADDER
 
 OPENROAD_CMD = openroad -exit -no_init -threads $(NUM_THREADS)
 OPENROAD = mkdir -p $(LOG_DIR) && $(OPENROAD_CMD) -log $(LOG_DIR)/$(basename $(notdir $@)).log
@@ -73,7 +86,7 @@ SYNTH_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(LIB_DIR
 synth: $(BUILD_DIR)/1_synth.v
 
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	$(call stamp,flow/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SYNTH_LIBS),RETURN_DEPTH=$(RETURN_DEPTH) yosys=$(YOSYS_VERSION))
+	$(call stamp,flow/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SYNTH_LIBS),RETURN_DEPTH=$(RETURN_DEPTH) ABC_DELAY=$(ABC_DELAY) ADDER=$(ADDER) yosys=$(YOSYS_VERSION))
 
 # ABC hangs on a long TMPDIR, so its scratch files go to /tmp.
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
@@ -86,7 +99,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pins/smem.pins
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v $(TECH_FILES) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(TECH_FILES) $(FLOORPLAN_INPUTS) $(SDC_FILES) $(KIT_VIEWS),FLOORPLAN=$(FLOORPLAN) NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(TECH_FILES) $(FLOORPLAN_INPUTS) $(SDC_FILES) $(KIT_VIEWS),FLOORPLAN=$(FLOORPLAN) NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl
@@ -97,7 +110,7 @@ PDN_INPUTS := flow/pdn.tcl
 pdn: $(BUILD_DIR)/3_pdn.odb
 
 $(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(PDN_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(PDN_INPUTS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 	$(OPENROAD) flow/pdn.tcl
@@ -108,7 +121,7 @@ PLACE_INPUTS := flow/place.tcl flow/place_repair.tcl flow/spares.tcl flow/scan_s
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png $(BUILD_DIR)/4_congestion.png
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(TECH_FILES) $(PLACE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/place.tcl
@@ -128,7 +141,7 @@ CONGESTION_INPUTS := flow/groute.tcl
 congestion: $(BUILD_DIR)/4_groute.odb
 
 $(BUILD_DIR)/4_groute.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb $(CONGESTION_INPUTS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(CONGESTION_INPUTS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_groute.odb: $(BUILD_DIR)/4_groute.stamp
 	$(OPENROAD) flow/groute.tcl
@@ -139,7 +152,7 @@ CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl
 cts: $(BUILD_DIR)/5_cts.odb
 
 $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb $(TECH_FILES) $(CTS_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(TECH_FILES) $(CTS_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts_arrivals.txt &: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD) flow/cts.tcl
@@ -154,13 +167,13 @@ groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/6_groute.stamp: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_cts.odb $(TECH_FILES) $(GROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/5_cts.odb $(TECH_FILES) $(GROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
 	$(OPENROAD) flow/route.tcl
 
 $(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_groute.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_groute.odb $(TECH_FILES) $(DROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/6_groute.odb $(TECH_FILES) $(DROUTE_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef &: $(BUILD_DIR)/7_route.stamp
 	$(OPENROAD) flow/droute.tcl
@@ -171,7 +184,7 @@ ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/vt_recover.tcl
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(TECH_FILES) $(ECO_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(TECH_FILES) $(ECO_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 # Two rounds. In each, the repaired nets are routed in place first, then once
 # more with the nets of pins that the router found no access to, and only then
@@ -211,7 +224,7 @@ CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 final: $(FINAL_FILES) $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.png
 
 $(BUILD_DIR)/9_final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb $(TECH_FILES) $(FINAL_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) openroad=$(OPENROAD_VERSION))
+	$(call stamp,$(BUILD_DIR)/8_eco.odb $(TECH_FILES) $(FINAL_INPUTS) $(SDC_FILES) $(KIT_VIEWS),NUM_THREADS=$(NUM_THREADS) CLK_PERIOD=$(CLK_PERIOD) openroad=$(OPENROAD_VERSION))
 
 $(FINAL_FILES) &: $(BUILD_DIR)/9_final.stamp
 	$(OPENROAD) flow/final.tcl
@@ -237,6 +250,7 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.lyt $(CE
 # The test command of the repository. Sign-off's own checks run through the
 # signoff command; the rest are the flow's own holds on its results.
 SIGNOFF_CONFIG := signoff/smem.toml
+SIGNOFF_CONFIG_1200 := signoff/smem_1200.toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
 check: check-model check-array check-function check-placed check-early check-targets
@@ -250,6 +264,7 @@ include tb/array.mk
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG_1200) --only design,bench -j 8 --out $(SIGNOFF_OUT)/function_1200
 
 # Constraints that match nothing show up as STA warnings in the log.
 check-placed: $(BUILD_DIR)/4_place.odb
@@ -258,6 +273,7 @@ check-placed: $(BUILD_DIR)/4_place.odb
 	@! grep -E 'STA-0(363|366|367|368|369|471)|There are [0-9]+ (unconstrained|unclocked|input ports missing|output ports missing)' $(LOG_DIR)/check_placed.log
 
 check-early: $(BUILD_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG_1200) --early $(BUILD_DIR)/4_place.odb --out $(SIGNOFF_OUT)/early_1200
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out $(SIGNOFF_OUT)/early
 
 # The target check must also fail on a pin file with two pins swapped, and on
@@ -386,14 +402,19 @@ include flow/handoff.mk
 -include formal/formal.mk
 
 # SIGN-OFF
-# Every stage to the GDS and views, the whole sign-off run in both modes, and
-# the own checks on the final netlist and GDS.
-.PHONY: signoff check-targets-final clock-report
-signoff: final handoff
-	$(MAKE) own-checks check-targets
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full
-	$(MAKE) clock-report check-targets-final
-	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets_final.log --key targets-final --pending signoff/pending
+# Every stage to the GDS and views, the hand-off and its check, the own checks
+# on the final netlist, GDS and abstract, and the whole sign-off run of each
+# speed grade on the same build, then the clock report and the setup classes
+# on sign-off's extraction. Everything is built by this one make, with no
+# sub-make, so a stage is never rebuilt behind the caller's options. Both
+# grades are run before the rule fails on either.
+.PHONY: signoff check-targets-final clock-report grade-classes
+signoff: final handoff handoff-check handoff-check-fault own-checks own-checks-fault pins-dropin pins-dropin-fault \
+         check-targets check-targets-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full_1200 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(clock_report_recipe) && $(grade_classes_recipe) && exit $$status
 
 # The floorplan, scan and spare targets on the final database, where the spare
 # flip-flops hang on leaves of the built tree. Port buffers and SRAM gates are
@@ -410,18 +431,62 @@ check-targets-final: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/2_floorplan.odb
 # CLOCK REPORT
 # Mean register arrival, spread, SRAM leads and clock cells on sign-off's own
 # extraction, one corner a session.
-SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
+SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full_1200/parasitics
+
+define clock_report_recipe
+mkdir -p $(CHECK_DIR) && \
+for corner in slow:SS fast:FF; do \
+  spef=$(SIGNOFF_SPEF_DIR)/$${corner#*:}.spef; corner=$${corner%:*}; \
+  test -s $$spef || { echo "clock-report: no $$spef"; exit 1; }; \
+  VIEW_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/9_final.odb SPEF=$$spef SDC=constraints/smem_func.sdc \
+    $(OPENROAD_CMD) -log $(LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
+  sed -n '/^corner /,$$p' $(LOG_DIR)/clock_report_$$corner.log > $(CHECK_DIR)/clock_report_$$corner.txt; \
+  cat $(CHECK_DIR)/clock_report_$$corner.txt; \
+done
+endef
 
 clock-report: $(BUILD_DIR)/9_final.odb
+	$(clock_report_recipe)
+
+# SETUP CLASSES
+# Every setup endpoint below 15 ps at each corner at both grades' periods, on
+# sign-off's extraction, sorted by class (flow/grade_classes.py), for the
+# run record. One corner and one period a session.
+GRADE_DIR := $(CHECK_DIR)/grade
+define grade_classes_recipe
+mkdir -p $(GRADE_DIR) && \
+for period in 833 909; do \
+  for corner in slow:SS typical:TT fast:FF; do \
+    tag=$${corner#*:}; spef=$(SIGNOFF_SPEF_DIR)/$$tag.spef; \
+    test -s $$spef || { echo "grade-classes: no $$spef"; exit 1; }; \
+    GRADE_DB=$(BUILD_DIR)/9_final.odb SPEF=$$spef VIEW_CORNER=$${corner%:*} CLK_PERIOD=$$period \
+      SDC=constraints/smem_func.sdc SLACK_MAX=15 PATHS=$(GRADE_DIR)/paths_$${period}_$$tag.tsv \
+      $(OPENROAD_CMD) -log $(LOG_DIR)/grade_paths_$${period}_$$tag.log flow/grade_paths.tcl > /dev/null || exit 1; \
+  done; \
+  python3 flow/grade_classes.py --title "Setup endpoints below 15 ps at $$period ps" \
+    $(foreach tag,SS TT FF,--paths $(tag)=$(GRADE_DIR)/paths_$${period}_$(tag).tsv) > $(GRADE_DIR)/classes_$$period.rst || exit 1; \
+  cat $(GRADE_DIR)/classes_$$period.rst; \
+done
+endef
+
+grade-classes: $(BUILD_DIR)/9_final.odb
+	$(grade_classes_recipe)
+
+# DROP-IN PINS
+# The abstract's outline and every pin's layer, place and size against release
+# 4.1's pin table, and a copy with one pin moved along the edge, which must fail.
+PIN_TABLE := tests/cases/pins_release41.tsv
+.PHONY: pins-dropin pins-dropin-fault
+
+pins-dropin: $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 flow/checks/pin_table.py check --lef $< --table $(PIN_TABLE)
+
+pins-dropin-fault: $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECK_DIR)
-	for corner in slow:SS fast:FF; do \
-	  spef=$(SIGNOFF_SPEF_DIR)/$${corner#*:}.spef; corner=$${corner%:*}; \
-	  test -s $$spef || { echo "clock-report: no $$spef"; exit 1; }; \
-	  VIEW_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/9_final.odb SPEF=$$spef SDC=constraints/smem_func.sdc \
-	    $(OPENROAD_CMD) -log $(LOG_DIR)/clock_report_$$corner.log flow/checks/clock_arrival.tcl > /dev/null || exit 1; \
-	  sed -n '/^corner /,$$p' $(LOG_DIR)/clock_report_$$corner.log > $(CHECK_DIR)/clock_report_$$corner.txt; \
-	  cat $(CHECK_DIR)/clock_report_$$corner.txt; \
-	done
+	sed '/^  PIN pe_valid\[0\]$$/,/^  END pe_valid\[0\]$$/s/RECT .*/RECT  100.008 0 100.032 0.2 ;/' $< > $(CHECK_DIR)/moved_pin.lef
+	python3 flow/checks/pin_table.py check --lef $(CHECK_DIR)/moved_pin.lef --table $(PIN_TABLE) \
+	  > $(CHECK_DIR)/pins_dropin_fault.log; status=$$?; cat $(CHECK_DIR)/pins_dropin_fault.log; test $$status -ne 0
+	grep -q '^FAIL dropin/pin/pe_valid\[0\]:' $(CHECK_DIR)/pins_dropin_fault.log
 
 # POWER AND AREA BY CLASS
 # Sign-off's instance table at TT, split into the clock network, registers,

@@ -1,6 +1,15 @@
 # Scan shift mode: both clocks at 100 MHz from the tester, shift enable high.
 # Times in ps, capacitance in fF.
 
+# SPEED GRADE
+# The reset and crossing bounds below are one core period of the grade, as in
+# functional mode: CLK_PERIOD is 909 (1.1 GHz) or 833 (1.2 GHz), set by
+# sign-off as a mode variable and by the flow in the environment.
+if {![info exists ::env(CLK_PERIOD)] || $::env(CLK_PERIOD) ni {909 833}} {
+  error "CLK_PERIOD must be 909 (1.1 GHz) or 833 (1.2 GHz)"
+}
+set clk_period $::env(CLK_PERIOD)
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -61,13 +70,13 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
 # and the bound keeps the first stage within one core period.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # CLOCK CROSSINGS
 # No chain changes clock, and the functional crossings keep their functional
 # bound here.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -124,9 +124,27 @@ Clocks and resets
 ===========  ========================================  ======================
 Clock        Functional mode                           Shift mode
 ===========  ========================================  ======================
-``clk``      909 ps (1.1 GHz)                          10 ns from the tester
+``clk``      833 ps (1.2 GHz) or 909 ps (1.1 GHz)      10 ns from the tester
 ``reg_clk``  10 ns (100 MHz), asynchronous to ``clk``  10 ns from the tester
 ===========  ========================================  ======================
+
+From release 5.0 one die is signed off in two speed grades, which differ only
+in the core clock's period. The chip takes the SDC of its grade; the port
+budgets, drivers, loads and every other constraint are the same in both.
+
+=========  ===========  ==============================================
+Grade      ``clk``      Hand-off SDC (``func``, ``shift``)
+=========  ===========  ==============================================
+1.2 GHz    833 ps       ``smem_func_1200.sdc``, ``smem_shift_1200.sdc``
+1.1 GHz    909 ps       ``smem_func_1100.sdc``, ``smem_shift_1100.sdc``
+=========  ===========  ==============================================
+
+In the 1.2 GHz grade the scan chain ends face the tester at half the core
+period (416 ps), and the reset and crossing bounds below are one core period
+(833 ps). Release 5.0 takes release 4.1's place in the array unchanged: the
+outline, every pin's place, layer and size, the pin order and the cycle
+behaviour at the ports are release 4.1's, and its ``ID`` reads 0x534D0303 as
+before.
 
 Inside the block the two clocks meet only at the register handshake, whose
 crossings are bounded by one core period with no hold check. The chip's
@@ -135,7 +153,8 @@ constraints must treat ``clk`` and ``reg_clk`` as asynchronous too.
 Both resets are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer in its own domain and then acts synchronously. ``rst_n`` must stay
 low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
-cycles, and the path from each pin to its synchronizer is bounded at 909 ps.
+cycles, and the path from each pin to its synchronizer is bounded at one core
+period.
 Either reset can be applied alone. Below, edge *k* is the first edge of the
 domain's clock that samples its pin low and edge *m* the first that samples it
 high again (interface, Reset behaviour).
@@ -302,8 +321,9 @@ Liberty, SS and FF  an early and a late timing model at each corner, which
                     bound the block's own port timing (see Timing models)
 Netlists            one without supplies or physical-only cells, one with both
 SPEF                the flow's extraction with the derived rules
-SDC                 modes ``func`` and ``shift``, written from the final database
-                    with each port delay on its reference register pin
+SDC                 modes ``func`` and ``shift`` for each grade, written from the
+                    final database with each port delay on its reference
+                    register pin
 Pin order           ``flow/pins/smem.pins`` and the script that writes it
 Derived technology  ``flow/tech/derive_tech.py`` and its outputs (technology LEF,
                     track and RC scripts, extraction rules, KLayout technology,
@@ -403,7 +423,7 @@ edge can leave it metastable for a while, which the second stage resolves. The
 only effect is that the change is seen one cycle earlier or later, and the
 reset behaviour above is already stated from the edge that first samples the
 new level. The constraints bound the path from each pin to its first stage at
-909 ps inside the block and check no hold on it. The models therefore give
+one core period inside the block and check no hold on it. The models therefore give
 neither pin any arc, and the chip treats both as asynchronous inputs. It need
 only hold each reset low for the cycles stated under Clocks and resets.
 

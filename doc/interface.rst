@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.1 GHz
+     - Core clock, 1.2 GHz or 1.1 GHz by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -346,7 +346,7 @@ A transfer follows the four-phase protocol on ``reg_clk``:
 
 Address, direction and write data must stay stable from the cycle ``reg_req``
 rises until ``reg_ack`` is seen high. ``reg_ack`` rises between 4 and 6
-``reg_clk`` cycles after ``reg_req`` (with ``clk`` at 1.1 GHz) and falls as many
+``reg_clk`` cycles after ``reg_req`` (with ``clk`` at 1.1 or 1.2 GHz) and falls as many
 cycles after ``reg_req`` falls. The access is performed in the core domain once
 per transfer.
 

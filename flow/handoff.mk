@@ -7,10 +7,14 @@ HANDOFF_CORNERS := slow fast
 TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner)_early.lib $(BUILD_DIR)/$(DESIGN)_$(corner)_late.lib)
 HANDOFF_SOURCES := $(FINAL_FILES) $(TIMING_VIEWS) $(BUILD_DIR)/9_final.gds
 HANDOFF_MODES := func shift
+# Speed grades, each with its core clock period in ps: one SDC per mode and grade
+HANDOFF_GRADES := 1100 1200
+grade_period = $(if $(filter 1200,$(1)),833,909)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(grade).sdc))
 HANDOFF_TECH := $(addprefix $(HANDOFF_DIR)/tech/,derive_tech.py $(notdir $(TECH_FILES)))
 HANDOFF_COMPARE := $(HANDOFF_DIR)/$(DESIGN)_lib_compare.txt
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .spef .pins) $(patsubst $(BUILD_DIR)/%,$(HANDOFF_DIR)/%,$(TIMING_VIEWS)) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) $(HANDOFF_DIR)/make_pin_order.py $(HANDOFF_TECH)
+  $(HANDOFF_SDCS) $(HANDOFF_DIR)/make_pin_order.py $(HANDOFF_TECH)
 
 .PHONY: handoff handoff-lib-compare handoff-check handoff-check-fault handoff-wrapper
 
@@ -111,11 +115,16 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/9_final.de
 	python3 flow/handoff/abstract_lef.py --lef $< --def $(BUILD_DIR)/9_final.def \
 	  --tech $(filter %.lef,$(TECH_FILES)) --out $@
 
-# CONSTRAINTS BY MODE
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef \
-                                flow/handoff/mode_sdc.tcl
-	@mkdir -p $(@D) $(LOG_DIR)
-	MODE_SDC=$< SDC_OUT=$@ $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_sdc_$*.log flow/handoff/mode_sdc.tcl > /dev/null
+# CONSTRAINTS BY MODE AND GRADE
+# The same constraints for both grades; only the core clock's period differs.
+define mode_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: constraints/$(DESIGN)_$(1).sdc $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef \
+                                     flow/handoff/mode_sdc.tcl
+	@mkdir -p $$(@D) $(LOG_DIR)
+	CLK_PERIOD=$$(call grade_period,$$*) MODE_SDC=$$< SDC_OUT=$$@ \
+	  $(OPENROAD_CMD) -log $(LOG_DIR)/handoff_sdc_$(1)_$$*.log flow/handoff/mode_sdc.tcl > /dev/null
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rule,$(mode))))
 
 # MODELS AGAINST THE BLOCK
 # Every port at both corners, from the handed-off files. The same comparison
@@ -222,8 +231,7 @@ handoff-check-fault: handoff
 # The text views are committed in views/, and sign-off checks them against the
 # ones built here ([[rebuilt]] in signoff/smem.toml). The derived technology
 # is nearly the kit's own files, so only its digests are committed.
-VIEW_NAMES = $(DESIGN).lef $(notdir $(TIMING_VIEWS)) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) \
-  $(DESIGN).pins tech.sha256
+VIEW_NAMES = $(DESIGN).lef $(notdir $(TIMING_VIEWS)) $(notdir $(HANDOFF_SDCS)) $(DESIGN).pins tech.sha256
 
 .PHONY: views
 

@@ -37,7 +37,13 @@ hierarchy -check -top $top
 synth -top $top -flatten -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATCHSR_*
 select -assert-none t:\$adff t:\$adffe t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
-synth -top $top -noabc -run fine:
+# Adders: the prefix network named by ADDER (the kit's default Brent-Kung when
+# unset).
+set extra_map {}
+if {[info exists ::env(ADDER)] && $::env(ADDER) ne ""} {
+  set extra_map [list -extra-map +/choices/$::env(ADDER).v]
+}
+synth -top $top -noabc -run fine: {*}$extra_map
 
 # REGISTER NAMES
 opt_clean -purge
@@ -61,7 +67,7 @@ set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D 909 -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
+abc -D $::env(ABC_DELAY) -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 
 # CLEAN-UP
 opt_clean -purge

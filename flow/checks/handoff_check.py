@@ -11,6 +11,10 @@ PIN_TOP_LEVEL = 5
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 CLOCKS = ("clk", "reg_clk")
 MODES = {"func": "0", "shift": "1"}  # scan_en in each mode
+# Speed grades and the core clock's period (ps) in functional mode; shift mode
+# runs both clocks at 10 ns in either grade.
+GRADES = {"1100": 909.0, "1200": 833.0}
+SHIFT_PERIOD = 10000.0
 CORNERS = ("slow", "fast")
 REMOVED_LAYERS = ("M8", "M9", "V7", "V8")
 TECH_LEF = "tech/asap7_tech_1x_201209.lef"
@@ -21,8 +25,9 @@ MODELS = [f"{DESIGN}_{corner}_{side}.lib" for corner in CORNERS for side in SIDE
 BOUND_CHECKS = ("setup", "hold", "out_min", "out_max", "out_min_unloaded", "out_max_unloaded", "slew_min", "slew_max",
                 "slew_min_unloaded", "slew_max_unloaded", "insertion_min", "insertion_max")
 TOLERANCE = 1.0  # ps of optimism
-VIEWS = [f"{DESIGN}{suffix}" for suffix in (".gds", ".lef", ".v", "_physical.v", ".spef", "_func.sdc", "_shift.sdc",
-                                            ".pins", "_lib_compare.txt")] + MODELS
+SDC_VIEWS = [f"{DESIGN}_{mode}_{grade}.sdc" for mode in MODES for grade in GRADES]
+VIEWS = [f"{DESIGN}{suffix}" for suffix in (".gds", ".lef", ".v", "_physical.v", ".spef",
+                                            ".pins", "_lib_compare.txt")] + SDC_VIEWS + MODELS
 VIEWS += ["make_pin_order.py"] + [f"tech/{name}" for name in TECH_FILES]
 
 
@@ -534,15 +539,21 @@ def check_spef(folder):
 
 def check_sdc(folder):
     for mode, value in MODES.items():
-        text = read_text(os.path.join(folder, f"{DESIGN}_{mode}.sdc"), f"sdc/{mode}")
-        if text is None:
-            continue
-        clocks = [clock for clock in CLOCKS if re.search(rf"^create_clock\s+-name\s+{clock}\s", text, re.M)]
-        sourced = re.search(r"^\s*source\s", text, re.M)
-        case = re.search(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", text, re.M)
-        verdict(len(clocks) == len(CLOCKS) and not sourced and case and case.group(1) == value, f"sdc/{mode}",
-                f"clocks {clocks}, scan_en at {case and case.group(1)} (expected {value}), "
-                f"{'sources a script' if sourced else 'self-contained'}")
+        for grade, period in GRADES.items():
+            item = f"sdc/{mode}_{grade}"
+            text = read_text(os.path.join(folder, f"{DESIGN}_{mode}_{grade}.sdc"), item)
+            if text is None:
+                continue
+            clocks = [clock for clock in CLOCKS if re.search(rf"^create_clock\s+-name\s+{clock}\s", text, re.M)]
+            core = re.search(r"^create_clock\s+-name\s+clk\s+-period\s+(\S+)", text, re.M)
+            expected = period if mode == "func" else SHIFT_PERIOD
+            sourced = re.search(r"^\s*source\s", text, re.M)
+            case = re.search(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", text, re.M)
+            good_period = bool(core) and abs(float(core.group(1)) - expected) < 0.01
+            verdict(len(clocks) == len(CLOCKS) and good_period and not sourced and case and case.group(1) == value,
+                    item, f"clocks {clocks}, clk period {core and core.group(1)} (expected {expected:g}), "
+                    f"scan_en at {case and case.group(1)} (expected {value}), "
+                    f"{'sources a script' if sourced else 'self-contained'}")
 
 
 # MAIN

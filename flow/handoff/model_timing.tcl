@@ -15,7 +15,7 @@ link_design smem_harness
 # CONSTRAINTS
 # The block's drivers and loads, no derate, and every data input launched by
 # both clocks, so that each check arc is found from its own clock.
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_groups -asynchronous -group clk -group reg_clk
 set_propagated_clock [all_clocks]
