@@ -278,3 +278,75 @@ the same review, with release 3.1's figures as the reference.
        keep-out (x = 2.2 to 7.1 um), where the pin's buffer is placed.
      - The target check's pin-side rules and own clock report (trunk buffer
        sites, port net length)
+
+Release 5.0 plan: 1.2 GHz speed grade
+-------------------------------------
+
+The plan's 1.2 GHz section and the RTL, constraint and tree-stage changes
+behind it were read by a reviewer who had no part in them, with release 4.0's
+timing at 833 ps (run record grade-plan) as the reference. The reviewer also
+ran the bench of the 1.2 GHz configuration, the mutants, the two-block bench
+and the four-state bench with every idle input unknown on a netlist
+synthesized from the new RTL, and found no case where a port sees another
+cycle behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A tap cost of 0.2 ps per um for the SRAM gates does not match the kit's
+       clock wire, whose Elmore delay equals 0.2 ps per um only at about
+       54 um. A gate could then hang on a node up to about 190 um away over
+       the SRAM row, with a slow edge at the gate and less common path.
+     - moderate
+     - The cost stays at 0.5 ps per um. A trial at 0.2 chose the same nodes,
+       because every SRAM gate already hangs on the earliest node the tree
+       allows. The plan states the lead that results and why 50 ps is out of
+       reach without a branch from the root.
+     - Own clock report on sign-off's extraction (SRAM leads at SS and FF),
+       sign-off hold at FF on the SRAM inputs and clock slew at TT
+   * - 23
+     - With the P0 gates open in every unstalled cycle, about 1,160
+       flip-flops clock in idle cycles. The workload has only 64 idle cycles
+       in 3,639, so its power does not show the cost, which is about 2 mW per
+       block at 1.2 GHz while the array is idle.
+     - moderate
+     - The plan states the idle cost as an estimate that was not measured.
+     - Not covered: no power run on an idle trace was made
+   * - 24
+     - The 16 P1 enable copies take the registered take, so they sit on the
+       sequencer port path, and they lie by lane across the die. The path
+       from ``seq_mode`` to the farthest copy shares the take with
+       ``stall_q``, which had 3.6 ps to the margin.
+     - moderate
+     - The plan's budgets name this path. The copies keep the take as their
+       input, and the path is judged by the setup classes of the new build.
+     - ``make grade-classes`` on the final database (port classes at 833 and
+       909 ps) and sign-off's port skew in the ``clocks`` check
+   * - 25
+     - Figures that do not follow: 660 ps per stage against 770 ps differ by
+       more than the 76 ps between the periods; the gate lead of 60 to 80 ps
+       against the table's 120 ps; 34 cells beyond the spare distance where
+       release 4.0 had 32; the area estimate without the added spare groups.
+     - minor
+     - Recomputed in the plan, each from its source.
+     - Run record grade-plan and the release record
+   * - 26
+     - The four-state bench drove idle lanes and the idle descriptor to known
+       values, so it could not show the P0 registers taking up unknowns in
+       idle cycles.
+     - minor
+     - The bench drives every idle lane and descriptor input unknown.
+     - ``make xcheck`` on the final netlist
+   * - 27
+     - The scan budget came from an integer division (416 ps at 833 ps,
+       against 416.5 ps for half the period).
+     - minor
+     - The SDC divides by 2.0.
+     - Sign-off's ``sdc`` check of the scan ports at both grades

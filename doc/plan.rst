@@ -7,14 +7,16 @@ banks, interleaved on element address bits [2:0]. In every ``clk`` cycle the
 array can present one vector: eight lane requests of one 128-bit element each
 and a descriptor from the sequencer. Linear vectors with an odd stride are
 conflict-free and pass a pipelined 8x8 omega network at one vector per cycle
-(141 GB/s at 1.1 GHz) with a fixed load latency of 9 cycles. All other vectors
+(141 GB/s at 1.1 GHz, 154 GB/s at 1.2 GHz) with a fixed load latency of 9
+cycles. All other vectors
 go through a conflict sorter that splits them into rounds the network can pass
 while the array is stalled. Read data returns through a second omega network.
 Configuration and conflict counters sit behind a four-phase register port on
 ``reg_clk``.
 
 The block is closed flat in ASAP7 on the seven-layer stack (M1 to M7) at
-1.1 GHz. What is seen at the ports is specified in the interface note.
+1.2 GHz, and the same die is signed off at 1.1 GHz as well (1.2 GHz speed
+grade). What is seen at the ports is specified in the interface note.
 
 Units
 -----
@@ -336,7 +338,7 @@ Clocks, modes and scan
      - ``reg_clk``
      - Case analysis
    * - ``func``
-     - 0.909 ns
+     - 0.833 ns (1.2 GHz grade) or 0.909 ns (1.1 GHz grade)
      - 10 ns
      - ``scan_en`` = 0
    * - ``shift``
@@ -728,9 +730,10 @@ path, the drop is 6 to 7 mV (vias about 3.5 mV, M5 about 2.5 mV).
 Timing budgets
 --------------
 
-* Period 909 ps, setup uncertainty 27 ps, 5% late and early derate on cells
-  and wires, SS 0.63 V 100 C. About 770 ps are left per stage after
-  clock-to-output and setup.
+* Period 909 ps in the 1.1 GHz grade (833 ps in the 1.2 GHz grade, below),
+  setup uncertainty 27 ps, 5% late and early derate on cells and wires, SS
+  0.63 V 100 C. About 770 ps are left per stage after clock-to-output and
+  setup.
 * The SRAM has a typical view only, so its arcs carry 10%. Its 218 ps
   clock-to-output feeds R1 directly. Its 50 ps input hold is met by clocking it
   early or by hold buffers in the channel.
@@ -744,6 +747,141 @@ Timing budgets
   and pins, to cut leakage. Clock cells and registers keep their Vt.
 * In the implementation flow the shift enable is left free and bounded at the
   shift period, because in functional operation it is held at 0.
+
+1.2 GHz speed grade
+-------------------
+
+Release 5.0 adds a 1.2 GHz grade of the same die: the outline, pins, pin order
+and cycle behaviour at the ports stay release 4.1's, the port budgets keep
+their nanoseconds, and one database is signed off at 833 ps and at 909 ps. The
+flow closes at 833 ps; the 1.1 GHz grade then holds with 76 ps more in every
+stage.
+
+Where release 4.0 stood
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's final database (the third clean build, commit 7d576fa), timed by
+sign-off at 833 ps on its own extraction, misses setup at SS by 37.7 ps on 37
+of 26,476 endpoints, and meets it at TT and FF (run record grade-plan). Below
+the 15 ps margin lie 51 endpoints at SS and none at TT or FF. Sorted by class
+(``make grade-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints below 15 ps / below 0
+     - Worst
+     - Worst path, cells and wires
+     - Cause
+   * - Sorter CM (``merged``)
+     - 3 / 3
+     - -37.7 ps
+     - ``p1_address`` to ``merged[1]``, 658 / 22 ps, 15 levels
+     - Merge-group compare and count, all LVT: release 4.0's repair stopped
+       at 909 ps
+   * - P1 lane clock-gate enables (``u_agen``)
+     - 14 / 10
+     - -36.7 ps
+     - ``p0_irregular`` to a gate copy, 535 / 94 ps, 9 levels
+     - The gates share the enable net of the lanes' 1,130 load enables: four
+       buffer levels before the gate
+   * - Port: ``seq_mode`` to the P0 gates
+     - 16 / 16
+     - -34.8 ps
+     - ``seq_mode[1]`` to ``g_input_lane[0]``'s gate, 152 / 55 ps, 6 levels
+     - The enable comes from the mode ports, 450 ps after the mean arrival,
+       and the gate's clock leads its registers by up to 120 ps
+   * - Register-block counters
+     - 11 / 7
+     - -34.2 ps
+     - ``p0_fast`` to ``linear_count[31]``, 687 / 40 ps, 15 levels
+     - 32-bit increments, with cells that the Vt step had put on RVT at
+       909 ps
+   * - P1 payload (``forward_in``)
+     - 6 / 1
+     - -5.4 ps
+     - ``p0_irregular`` to ``forward_in[893]``, 581 / 136 ps, 9 levels
+     - The same shared load enable
+   * - Port: ``seq_stride`` to ``stall_q``
+     - 1 / 0
+     - +3.6 ps
+     - 254 / 26 ps, 5 levels
+     - Stall decision at the sequencer budget
+
+No SRAM input or output, and no path of the sorter's round-select loop, lies
+below the margin at 833 ps. Cells carry 73 to 97% of each worst path, so the
+causes are logic depth, fanout and Vt, not the floorplan.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+* At SS, after 27 ps of uncertainty, a clock-to-output of 70 to 120 ps and a
+  setup of 20 to 30 ps, 660 to 720 ps are left per stage, 76 ps less than at
+  909 ps. SRAM stages keep the SRAM's 218 ps clock-to-output at 10% derate.
+* PE ports: 833 - 360 = 473 ps inside, about 400 ps after the port buffer,
+  uncertainty and setup, for P0 (one buffer) and for R3 to ``pe_rdata``.
+* Sequencer ports: 833 - 450 = 383 ps, about 330 ps for the take and stall
+  decision next to the pins. No clock-gate enable may sit on this path. The
+  take now also feeds the 16 P1 enable copies (below), which lie by lane
+  across the die, so the path from ``seq_mode`` to the farthest copy carries
+  up to 145 um of wire, as ``stall_q`` and the P0 flags do.
+* Clock-gate enables: the gate's clock leads its registers' by the gate and
+  leaf stages and by the branch's place in the balancing, up to 120 ps at SS
+  in release 4.0, and the ICG's setup is 40 to 60 ps. An enable must
+  therefore settle up to 180 ps before its registers' clock edge.
+
+Fixes, each at its cause
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Constraints and flow: the SDC takes the core period from ``CLK_PERIOD``
+  (833 or 909), synthesis maps for 833 ps, and every repair works at 833 ps,
+  so the Vt swap to SLVT and sizing reach the sorter's and the counters' paths,
+  and the Vt step leaves on RVT only cells that keep 250 ps at 833 ps.
+  Synthesis alone moved little: ABC's own delay went from 744 to 717 ps at a
+  700 ps target, with the same area, and other adder networks gave the same.
+* P1 lane enables (logic, no stage moved): each lane gets two copies of the
+  P1 enable, one register for its clock gate and one for its load enables,
+  kept apart in synthesis (16 flip-flops). Each net then stays within its
+  lane. The enable is the registered take, as ``p0_fast | p0_irregular`` was.
+* P0 gates (clock-gate enable timing): the P0 lane and descriptor gates open
+  in every cycle that the array is not stalled, from ``stall_q`` and the reset
+  register alone, instead of on a take. What they load is read only in the
+  cycle after a take, so no port sees a change, and the mode ports no longer
+  reach a gate. About 1,160 flip-flops then clock in idle cycles too. The
+  workload has 64 idle cycles of 3,639, so its power hardly shows this. We
+  estimate about 2 mW per block at 1.2 GHz while the array is idle (about
+  1.5 fJ per flip-flop and cycle for the clock pins, gate copies and leaves),
+  and more where idle lanes change; this was not measured.
+* SRAM clocks: no SRAM path lies below the margin at 833 ps, so the SRAM
+  gates stay where the tree stage hangs them. Their lead at FF stays short of
+  the 50 ps aimed at, because every gate already hangs on the earliest node
+  that the tree allows (a second-level node, about 106 ps at FF), and the 60
+  to 90 um of wire from it to the SRAM row, shared by four gates, costs about
+  35 ps. A trial that charged a tap 0.2 ps per um instead of 0.5 chose the
+  same nodes. A lead of 50 ps needs a branch of its own from the root, which
+  the plan keeps free of side loads; the SRAMs' input hold is met by hold
+  buffers instead.
+* Spares: the groups also cover the places where the tree stage puts the port
+  buffers and the SRAM gates, which release 4.0 laid after the spares (32
+  cells up to 38.6 um from a group). Each is taken at the nearest row point
+  to its pin or to its edge point 3 um outside the SRAM.
+* No stage boundary, floorplan, pin or port cycle moves. The bench and traces
+  run unchanged.
+
+Estimates
+~~~~~~~~~
+
+* SLVT: release 4.0 had 1.6% of instances on SLVT; the repair at 833 ps is
+  expected to take it to 3 to 6%, against the 25% limit.
+* Power on the workload at TT: release 4.1's 98.1 mW scales with the clock to
+  107 mW at 1.2 GHz; with the P0 gates' idle cycles and the SLVT leakage,
+  about 108 mW against 114.9 mW, and about 99 mW at 1.1 GHz against 105.3 mW.
+* Cell area: release 4.1's 8,736 um2, plus about 60 um2 of repair, the 16
+  enable copies and about 10 um2 of spare groups that now also cover the
+  tree stage's cells, about 8,810 um2 against 8,876 um2.
+* Static IR drop: release 4.1's 1.36% at 6 mW per SRAM grows by the access
+  rate to about 1.5% at 6.6 mW.
 
 Derived technology
 ------------------

@@ -208,12 +208,14 @@ foreach port {clk reg_clk} {
 puts "Ungated leaves: $free_leaves, spare flip-flops on an existing leaf: $spares_joined"
 
 # GATED BRANCHES
-# The builder gives each clock gate's 128 to 137 registers, which lie within
-# about 30 um, an H-tree of four levels that ends in leaves of eight: 1,282 of
-# its 1,830 BUFx12 drove fewer than 12 registers, and the tree drew 12 mW at TT.
-# Below each gate the tree is rebuilt as one level: the registers are cut into
-# groups of at most 24 within 25 um, each group gets a BUFx4 at its centroid,
-# and the gate is sized for the number of groups.
+# Each clock gate reaches its 128 to 137 registers, which lie within about
+# 30 um, straight from synthesis or through buffers that an earlier repair put
+# on its net. Below each gate the branch is built as one level: those buffers
+# go, the registers are cut into groups of at most 24 within 25 um, each group
+# gets a BUFx4 at its centroid, and the gate is sized for the number of groups.
+# (Release 3.x let the tool's builder make these branches: H-trees of four
+# levels with leaves of eight, in which 1,282 of 1,830 BUFx12 drove fewer than
+# 12 registers, and the tree drew 12 mW at TT.)
 proc gated_subtree {net} {
   set registers {}
   set buffers {}
@@ -627,8 +629,8 @@ estimate_parasitics -placement
 puts "Delay buffers taken off late branches: $trimmed"
 
 # PORT REGISTERS ON THE TREE
-# Sign-off holds every register on a port path within 5% of the period (45 ps)
-# of the mean register arrival at each corner. Seeded under their pins, port
+# Sign-off holds every register on a port path within 5% of the period
+# (41.7 ps at 833 ps) of the mean register arrival at each corner. Seeded under their pins, port
 # registers share leaves with whatever lies near the south edge, and in run
 # signoff-sixth one output register alone on a split leaf, behind a delay
 # buffer, came 33 ps late here and 55 ps late once routed. A port register

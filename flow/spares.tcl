@@ -44,7 +44,8 @@ proc spare_cell {name type x y orient} {
   return $inst
 }
 
-# Centres of standard cells, without spares, taps and macros
+# Centres of standard cells, without spares, taps and macros, and the places of
+# the cells that the tree stage adds after the spares (below)
 proc spare_cell_centres {block} {
   set dbu [$block getDbUnitsPerMicron]
   set centres {}
@@ -56,7 +57,76 @@ proc spare_cell_centres {block} {
     lappend centres [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
       [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
   }
-  return $centres
+  return [concat $centres [tree_stage_cells $block]]
+}
+
+# CELLS OF THE TREE STAGE
+# The tree stage places a buffer at every data, reset and scan pin, and moves
+# each SRAM's clock gate 3 um outside the macro edge nearest its clock pin
+# (flow/cts.tcl); legalization then takes each to the nearest row. In release
+# 4.0 those cells came after the spares, and 34 of them lay up to 38.6 um from
+# a group against the 30 um limit. Their places are known here, so the groups
+# are laid out to cover them as well: each is taken at the point of the
+# nearest row to its pin or edge point.
+proc nearest_row_point {rows x y} {
+  set best 1e9
+  set point [list $x $y]
+  foreach row $rows {
+    lassign $row left bottom right top
+    set u [expr {min($right, max($left, $x))}]
+    set v [expr {min($top, max($bottom, $y))}]
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set point [list $u $v]
+    }
+  }
+  return $point
+}
+
+proc tree_stage_cells {block} {
+  if {[info exists ::tree_stage_points]} {
+    return $::tree_stage_points
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] / double($dbu) + 0.5}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu) - 0.5}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set targets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} continue
+    set box [$bterm getBBox]
+    lappend targets [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  }
+  set offset 3.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} continue
+    set pin_box [$clock_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / (2.0 * $dbu)}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / (2.0 * $dbu)}]
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    set edges [list [list [expr {$pin_x - $x_min}] [expr {$x_min - $offset}] $pin_y] \
+      [list [expr {$x_max - $pin_x}] [expr {$x_max + $offset}] $pin_y] \
+      [list [expr {$pin_y - $y_min}] $pin_x [expr {$y_min - $offset}]] \
+      [list [expr {$y_max - $pin_y}] $pin_x [expr {$y_max + $offset}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    lappend targets $x $y
+  }
+  set points {}
+  foreach {x y} $targets {
+    lappend points {*}[nearest_row_point $rows $x $y]
+  }
+  set ::tree_stage_points $points
+  return $points
 }
 
 # After global placement, before the scan chains are stitched

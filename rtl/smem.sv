@@ -64,6 +64,9 @@ module smem
   logic [1023:0]         p0_wdata;
   logic                  stall_q;
   logic                  descriptor_clk;
+  logic                  p0_open;
+  logic [7:0]            p1_gate_enable;
+  logic [7:0]            p1_load_enable;
 
   logic                  p1_fast;
   logic                  p1_irregular;
@@ -155,9 +158,15 @@ module smem
     end
   end
 
+  // The P0 gates open in every cycle in which the array is not stalled, not only on a take.
+  // What they load is read only in the cycle after a take, so the loads of other cycles are
+  // never used, and an enable from registers alone meets the gates' setup at 1.2 GHz, where one
+  // from the mode ports arrived after the port budget too late for the gates' early clock.
+  assign p0_open = ~seq_stall;
+
   smem_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (taken),
+    .enable      (p0_open),
     .force_on    (gate_force),
     .test_enable (scan_en),
     .gclk        (descriptor_clk)
@@ -179,7 +188,7 @@ module smem
 
     smem_clock_gate u_gate (
       .clk         (clk),
-      .enable      (taken),
+      .enable      (p0_open),
       .force_on    (gate_force),
       .test_enable (scan_en),
       .gclk        (gclk)
@@ -209,6 +218,35 @@ module smem
     end
   end
 
+  // P1 ENABLE COPIES
+  // P1's lanes load, and their clock gates open, in the cycle after a take (p0_fast or
+  // p0_irregular). Each lane has one copy of that enable for its gate and one for its loads,
+  // so that each net stays within its lane: a single register drove about 1,130 loads across
+  // the die. Synthesis keeps the copies apart.
+  for (genvar p = 0; p < 8; p++) begin : g_p1_enable
+    logic gate_q;
+    logic load_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_reset) begin
+        gate_q <= 1'b0;
+      end else begin
+        gate_q <= taken;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_reset) begin
+        load_q <= 1'b0;
+      end else begin
+        load_q <= taken;
+      end
+    end
+
+    assign p1_gate_enable[p] = gate_q;
+    assign p1_load_enable[p] = load_q;
+  end
+
   // The synchronized reset raises the stall in its first cycle, before any flop has cleared.
   assign seq_stall = stall_q | core_reset;
 
@@ -220,6 +258,8 @@ module smem
     .gate_force    (gate_force),
     .in_fast       (p0_fast),
     .in_irregular  (p0_irregular),
+    .in_gate_enable (p1_gate_enable),
+    .in_load_enable (p1_load_enable),
     .in_linear     (p0_linear),
     .in_base       (p0_base),
     .in_offset     (p0_offset),

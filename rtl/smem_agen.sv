@@ -8,6 +8,8 @@ module smem_agen
   input  logic             gate_force,
   input  logic             in_fast,        // P0 holds a fast-path vector
   input  logic             in_irregular,   // P0 holds an irregular vector
+  input  logic [7:0]       in_gate_enable, // copies of in_fast | in_irregular, for each lane's gate
+  input  logic [7:0]       in_load_enable, // and for each lane's loads
   input  logic             in_linear,
   input  logic [10:0]      in_base,
   input  logic [10:0]      in_offset,
@@ -27,10 +29,8 @@ module smem_agen
 
   logic [10:0] origin;
   logic [23:0] banks;
-  logic        present;
 
   assign origin = in_base + in_offset;
-  assign present = in_fast | in_irregular;
 
   // LANES
   // The lane payload holds while the sorter injects rounds from it.
@@ -49,7 +49,7 @@ module smem_agen
 
     smem_clock_gate u_gate (
       .clk         (clk),
-      .enable      (present),
+      .enable      (in_gate_enable[p]),
       .force_on    (gate_force),
       .test_enable (scan_en),
       .gclk        (gclk)
@@ -57,7 +57,7 @@ module smem_agen
 
     // The enable is repeated here because CTRL[2] can hold the gate open.
     always_ff @(posedge gclk) begin
-      if (present) begin
+      if (in_load_enable[p]) begin
         valid_q <= in_valid[p];
         store_q <= in_store[p];
         address_q <= address;

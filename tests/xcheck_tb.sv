@@ -160,10 +160,17 @@ module xcheck_tb;
     end
   end
 
+  // The P0 registers load in every unstalled cycle, so idle lanes and the idle descriptor are
+  // driven unknown: nothing that reaches an output may take them up.
   task automatic idle_vector();
     seq_mode = 2'd0;
-    pe_valid = '0;
-    pe_store = '0;
+    pe_valid = 'x;
+    pe_store = 'x;
+    pe_addr = 'x;
+    pe_wdata = 'x;
+    seq_base = 'x;
+    seq_offset = 'x;
+    seq_stride = 'x;
   endtask
 
   task automatic present(input logic [1:0] mode, input logic [10:0] base, input logic [10:0] stride,
