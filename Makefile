@@ -365,7 +365,7 @@ xcheck-fault: $(CHECK_NETLIST) $(CELL_MODELS)
 vt-mix: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_CMD) flow/checks/vt_mix.tcl
 
-# A copy with every third LVT cell swapped to SLVT.
+# A copy with every other LVT or RVT cell swapped to SLVT.
 vt-mix-fault: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) SWAPPED_DB=$(CHECK_DIR)/vt_swapped.odb $(OPENROAD_CMD) flow/checks/vt_swap.tcl

@@ -270,15 +270,15 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off as release 4.1: run signoff-fifteenth ended in SIGNOFF
-PASS, ECO 2 made in metal alone on release 4.0's final database. The views are
-those of the ECO database. The sign-off pending list holds only the project's
-own spare-distance rows (README, Open items).
+The block is signed off as release 5.0 in both grades (run
+signoff-sixteenth), a new base on every mask. The sign-off pending list holds
+only the project's own spare-distance row (README, Open items).
 
 Masks of release 4.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 4.1 changes nine masks against release 4.0, from a layer-by-layer
+Release 5.0 is a new set of masks. Release 4.1, which it replaces, changed
+nine masks against release 4.0, from a layer-by-layer
 comparison of the two GDS files (run signoff-fifteenth):
 
 * M1, M2, M3, M4 and M5
@@ -296,10 +296,9 @@ These known weaknesses stand (README, Known weaknesses):
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
 * Clock arrivals estimated at the tree stage move by 36.8 ps across leaf nets
   to the final database (run signoff-eleventh).
-* The registers that take several ``seq_mode`` bits and the two behind
-  ``seq_stall`` are not placed under their pins. The worst setup path at SS
-  (+26.7 ps, ``seq_mode[1]`` to the lane-0 input clock gate's enable) runs
-  from the sequencer pins to the gate at the west end of the block.
+* The 16 P1 enable copies take the registered take from the ``seq_mode``
+  pins, and lie by lane across the block. At 833 ps the path to the farthest
+  copy keeps 39.7 ps at SS (run signoff-sixteenth).
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
   place. A later ECO on the database sees the technology's spacing only.
@@ -436,29 +435,31 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-fifteenth is
-the release 4.1 sign-off run, signed off, of ECO 2 on release 4.0's database.
-Rows marked derived are computed from the row above them.
+Figures come from the run named in the second column. Run signoff-sixteenth is
+the release 5.0 sign-off run, signed off in both grades on one database.
+Rows marked derived are computed from the row above them. Where a figure
+depends on the grade, it is given at 833 ps and then at 909 ps.
 
 ======================================  ==================  ============================================
 Figure                                  Run                 Value
 ======================================  ==================  ============================================
-Setup WNS, func SS / TT / FF            signoff-fifteenth   +32.5 / +139.4 / +192.6 ps
-Hold WNS, func SS / TT / FF             signoff-fifteenth   +17.7 / +11.8 / +9.3 ps
-Setup WNS, shift SS                     signoff-fifteenth   +167.5 ps
-Mean register arrival (sign-off's)      signoff-fifteenth   289 ps at SS, 223 ps at TT, 188 ps at FF
-Port registers from the mean arrival    signoff-fifteenth   28.8 ps at SS (sign-off 45.5 ps)
-Clock slew at TT (limit 60 ps)          signoff-fifteenth   39.1 ps
-Data slew at SS (limit 320 ps)          signoff-fifteenth   308.3 ps
-Ports without a buffer                  signoff-fifteenth   none
-Workload power at TT, of which SRAMs    signoff-fifteenth   98.1 mW, 63.6 mW
-Supply current per rail at 0.7 V        derived             about 140 mA (from the power above)
-Static IR drop, worst rail              signoff-fifteenth   9.5 mV, 1.36%
-Chip share of the 3% limit              derived             11.5 mV, 1.64% (3% less the drop above)
-Indexed rate, one block, one round      signoff-fifteenth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-fifteenth   six of 1,786 flip-flops, one of 1,783, one of 52
-Placed cells, cell area, utilization    signoff-fifteenth   57,218, 8,736 um2, 50.3%
-SLVT share                              signoff-fifteenth   1.51% (own check)
+Setup WNS, func SS / TT / FF, 833 ps    signoff-sixteenth   +32.7 / +129.1 / +178.1 ps
+Setup WNS, func SS / TT / FF, 909 ps    signoff-sixteenth   +108.7 / +205.1 / +254.1 ps
+Hold WNS, func SS / TT / FF             signoff-sixteenth   +27.4 / +17.9 / +9.7 ps
+Setup WNS, shift SS, 833 / 909 ps       signoff-sixteenth   +203.7 / +279.7 ps
+Mean register arrival (sign-off's)      signoff-sixteenth   289 ps at SS, 224 ps at TT, 189 ps at FF
+Port registers from the mean arrival    signoff-sixteenth   31.2 ps at SS (sign-off 41.65 ps at 833 ps)
+Clock slew at TT (limit 60 ps)          signoff-sixteenth   44.2 ps
+Data slew at SS (limit 320 ps)          signoff-sixteenth   311.8 ps
+Ports without a buffer                  signoff-sixteenth   none
+Workload power at TT, of which SRAMs    signoff-sixteenth   107.2 mW, 69.6 mW at 1.2 GHz; 98.3 mW, 63.6 mW at 1.1 GHz
+Supply current per rail at 0.7 V        derived             about 153 mA at 1.2 GHz (from the power above)
+Static IR drop, worst rail              signoff-sixteenth   15.6 mV, 2.24% at 1.2 GHz; 14.4 mV, 2.05% at 1.1 GHz
+Chip share of the 3% limit              derived             5.4 mV, 0.76% at 1.2 GHz (3% less the drop above)
+Indexed rate, one block, one round      signoff-sixteenth   4.00 cycles per vector (bench ``workload``)
+Scan chain lengths                      signoff-sixteenth   six of 1,789 flip-flops, one of 1,788, one of 52
+Placed cells, cell area, utilization    signoff-sixteenth   58,704, 8,778 um2, 50.4%
+SLVT share                              signoff-sixteenth   1.55% (own check)
 Output hold optimism of release 2.0     signoff-ninth       143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 4.1       signoff-fifteenth   none over 1 ps (handoff-check, 88 items)
+Worst model optimism, release 5.0       signoff-sixteenth   none over 1 ps (handoff-check, 92 items)
 ======================================  ==================  ============================================

@@ -68,7 +68,7 @@ def classify(row):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--paths", nargs="+", required=True, help="CORNER=file.tsv")
+    parser.add_argument("--paths", nargs="+", action="extend", required=True, help="CORNER=file.tsv")
     parser.add_argument("--title", default="Setup endpoints by class")
     args = parser.parse_args()
     print(args.title)

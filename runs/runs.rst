@@ -661,3 +661,55 @@ something.
      - not recorded
      - 285 (mean register arrival at SS, sign-off's figure)
      - 76.0 (mean register arrival at SS, sign-off's figure)
+   * - grade-plan (release 4.0's third-build database timed at 833 ps, nothing rebuilt)
+     - 7d576fa
+     - sign-off ``timing`` at 833 ps
+     - -37.7
+     - -756.8
+     - +8.0 (FF)
+     - not run
+     - not run
+     - 8,728
+     - grade-plan
+     - not recorded
+     - not recorded
+     - not recorded
+   * - grade-trial-1 (the grade's RTL and constraints, spare groups without the tree stage's cells)
+     - f12ce2c's RTL and SDC before review, 8 threads
+     - final database (flow's own extraction)
+     - +25.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (flow's check)
+     - about 8,760 (flow's design area less the SRAMs and taps)
+     - signoff-sixteenth (Trials)
+     - 3,387
+     - 301.9 (mean register arrival at SS, tree stage)
+     - not recorded
+   * - grade-trial-2 (spare groups cover the tree stage's cells, SRAM tap cost 0.2 ps per um)
+     - as grade-trial-1, 8 threads
+     - tree stage, stopped
+     - +11.2 (tree stage estimate)
+     - 0
+     - -0.03 (tree stage estimate, before routing's hold repair)
+     - not run
+     - not run
+     - not recorded
+     - signoff-sixteenth (Trials)
+     - 2,432 (tree stage)
+     - 302.2 (mean register arrival at SS, tree stage)
+     - 79.4 (tree stage)
+   * - signoff-sixteenth (release 5.0, ``make signoff`` from an empty folder)
+     - f12ce2c, 8 threads
+     - 1.2 GHz and 1.1 GHz SIGNOFF PASS (``--release``)
+     - +32.7 at 833 ps, +108.7 at 909 ps
+     - 0
+     - +9.7 (FF; +27.4 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,778 (58,704 cells)
+     - signoff-sixteenth
+     - 3,426
+     - 289 (mean register arrival at SS, sign-off's figure), skew 56
+     - 76.6 (mean register arrival at SS, own clock report)

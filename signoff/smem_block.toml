@@ -16,9 +16,27 @@ odb = "build/smem/$stage.odb"
 gds = "build/smem/$stage.gds"
 
 # COMMITTED VIEWS
-# views/ holds release 4.1's hand-off, written from ECO 2's database, and the
-# ECO's configuration compares it. Release 4.0's views are those of commit
-# 1e4060e.
+# The hand-off's text views, rebuilt by make handoff. Builds differ from the
+# tree stage on, so only the build that wrote views/ passes this check.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/smem/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/smem/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/smem/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built = "build/smem/handoff/*.pins"
+
+[[rebuilt]]
+committed = "views/tech.sha256"
+built = "build/smem/handoff/tech.sha256"
 
 # MACROS
 [[macro]]
