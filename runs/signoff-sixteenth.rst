@@ -323,6 +323,10 @@ What failed or was not run
   the last of its repeated ``--paths`` options. It now takes all of them, and
   the classes above were listed again from the same path tables.
 * ``spares/distance`` on the final database, as above.
+* The static IR drop came out at 2.24% at 1.2 GHz, above the plan's estimate
+  of about 1.5%, and within the 3% limit. Its worst node moved from the SRAM
+  path to a top-tree clock buffer (``clkbuf_top_2_10``, VSS); the cause was
+  not traced further.
 * No power run on an idle trace was made, so the P0 gates' idle cost stays an
   estimate (plan, 1.2 GHz speed grade).
 * The rebuilt check passes only on this build folder: builds differ from the
