@@ -1,7 +1,7 @@
 DESIGN := smem
 
 NUM_THREADS ?= 8
-RETURN_DEPTH ?= 3
+RETURN_DEPTH ?= 2
 FLOORPLAN ?= B
 ifeq ($(filter A B,$(FLOORPLAN)),)
 $(error FLOORPLAN is A or B, not $(FLOORPLAN))

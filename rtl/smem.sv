@@ -2,7 +2,7 @@
 module smem
   import smem_pkg::*;
 #(
-  parameter int RETURN_DEPTH = 3
+  parameter int RETURN_DEPTH = 2
 ) (
   input  logic          clk,
   input  logic          rst_n,
