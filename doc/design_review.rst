@@ -38,7 +38,8 @@ implementation runs by their record in ``runs/``.
      - Early stall release on the pending set, entries held from the first
        round to delivery, rates derived per depth.
      - ``workload`` prints ``indexed_cycles_per_vector``; ``make rate`` runs the
-       same stream at depths 1 to 4 (record in ``runs/``)
+       same stream at depths 1 to 4, in one block and in the two-block bench
+       (record in ``runs/``)
    * - 3
      - A core reset during a register transfer repeated the access and changed
        ``reg_rdata`` while ``reg_ack`` was high.

@@ -155,7 +155,9 @@ synchronizer in its own domain and then acts synchronously. ``rst_n`` must stay
 low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
 cycles, and the path from each pin to its synchronizer is bounded at one core
 period.
-Either reset can be applied alone. Below, edge *k* is the first edge of the
+Either reset can be applied alone. At power-up and when leaving scan shift both
+are applied, in the order that the interface note gives (interface, Reset
+behaviour). Below, edge *k* is the first edge of the
 domain's clock that samples its pin low and edge *m* the first that samples it
 high again (interface, Reset behaviour).
 
@@ -175,10 +177,11 @@ high again (interface, Reset behaviour).
        release, on the registers as cleared.
    * - ``reg_rst_n``
      - Unaffected.
-     - ``reg_ack`` is low and ``reg_req`` is ignored until release. The first
-       request taken is one that is high at edge *m+2*. A write that the core
-       had already seen may have taken effect. ``reg_rdata`` keeps its last
-       value.
+     - ``reg_ack`` is low. ``reg_req`` is ignored from cycle *k+1* until
+       release, and a request raised before then may still be performed. The
+       first request taken is one that is high at edge *m+2*. A write that the
+       core had already seen may have taken effect. ``reg_rdata`` may change,
+       and is valid only while ``reg_ack`` is high.
 
 Blocks synchronize ``rst_n`` on their own, so copies can leave reset in
 different cycles, which the sequencer rule covers like any other stall.
@@ -192,8 +195,8 @@ leaf clock net after the tree. Chain *c* runs from ``scan_in[c]`` to
 ``reg_clk`` flip-flops, so no chain changes clock, and no chain ends on the
 first stage of a synchronizer. With ``scan_en`` high every clock gate is open.
 The scan flip-flops have an inverted output only, so the stored bits alternate
-in polarity along a chain. The chain lengths are in the table. Both are even,
-so each chain passes data uninverted from ``scan_in`` to ``scan_out``. The order
+in polarity along a chain. Every link inverts, so a chain of odd length passes
+data inverted. Each chain's length and polarity are in the table. The order
 within each chain is that of the final netlist.
 
 In shift mode both clocks run at 10 ns and every data and scan port has 5 ns
@@ -427,8 +430,8 @@ neither pin any arc, and the chip treats both as asynchronous inputs. It need
 only hold each reset low for the cycles stated under Clocks and resets.
 
 No arc relates ``clk`` to ``reg_clk``, which the chip must declare
-asynchronous. ``reg_wdata[31:3]`` have no arcs, because only the three bits of
-CTRL are writable. The ``scan_en`` arcs hold for shift timing only, and
+asynchronous. ``reg_wdata[31:4]`` have no arcs, because only four bits of CTRL
+are written. The ``scan_en`` arcs hold for shift timing only, and
 ``scan_en`` has no hold arc to ``reg_clk``, which the constraints do not check
 either.
 

@@ -14,7 +14,7 @@ Conventions
   ``[W*p+W-1 : W*p]``.
 * Address arithmetic is modulo 2048. Bank is ``A[2:0]``, row is ``A[10:3]``.
 * ``RETURN_DEPTH`` is the number of return-buffer entries (parameter, 1 to 4,
-  set to 3).
+  set to 2).
 
 Ports
 -----
@@ -101,7 +101,9 @@ Ports
      - in
      - 1
      -
-     - Register-port clock, 100 MHz, asynchronous to ``clk``
+     - Register-port clock, 100 MHz, asynchronous to ``clk``; runs during
+       every register reset, and may stop once that reset has acted while no
+       transfer is in progress
    * - ``reg_rst_n``
      - in
      - 1
@@ -159,7 +161,7 @@ Vector transfers
 A vector is presented by driving ``seq_mode`` to 1 or 2 together with the
 descriptor and the lane inputs. It is taken at the next rising edge when
 ``seq_stall`` is low in the cycle it is presented. While ``seq_stall`` is high
-the sequencer must hold the same vector, and nothing is taken. ``seq_mode`` of 0
+nothing is taken and every vector input is ignored. ``seq_mode`` of 0
 presents nothing. ``seq_mode`` of 3 is ignored and increments the mode-error
 counter once for each cycle in which it is presented with ``seq_stall`` low.
 
@@ -332,6 +334,10 @@ Register domain (``reg_rst_n``):
   one that is high at edge *m+2*.
 * A write that the core had already seen may have taken effect.
 
+At power-up and when leaving scan shift, both resets are applied. ``rst_n``
+must then stay low until ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles,
+with ``reg_clk`` running, and every register holds its reset value.
+
 Register port
 -------------
 
@@ -354,7 +360,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are byte addresses. An address not listed reads 0 and ignores
-writes. Writes to read-only registers are ignored.
+writes. Writes to read-only registers are ignored. Bits not listed read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +376,7 @@ writes. Writes to read-only registers are ignored.
      - RO
      - 0x534D03\ *dd*
      - [31:16] 0x534D, [15:8] revision 0x03, [7:0] ``RETURN_DEPTH``
+       (0x534D0302 at ``RETURN_DEPTH`` 2)
    * - 0x04
      - ``CTRL``
      - RW
@@ -422,7 +430,8 @@ Counters are 32 bits wide, wrap, and count only while ``CTRL[0]`` is 1. Writing
 under Clearing reads below. Each counter is updated one edge after its event: a
 vector after the edge it is taken, a round after the edge it is registered in
 RND, merged loads after the edge the sorter takes the vector, a stall cycle
-after the cycle. A counter value read over the port is
+after the cycle, a reserved mode cycle after the edge that follows it, as a
+vector taken there. A counter value read over the port is
 sampled by the core when it performs the access.
 
 ``STATUS[0]`` is high while the sorter has pending leaders, so a vector with no

@@ -135,11 +135,11 @@ at one latency, delivery order follows from the F1 checks. A collision in an
 output slot would first be a collision at F1.
 
 The model leaves out resets, the counters and ``STATUS``, the fast-path switch
-settings and the cycle numbers of the interface note. ``RETURN_DEPTH`` 3, the
-value now set, is not run. At depth 2 the F1 to R2 line is cut to three places
-to stay within five minutes, so both entries are in use at once but no vector
-waits for one. Waiting for an entry is covered at depth 1, where the full line
-is kept.
+settings and the cycle numbers of the interface note. At ``RETURN_DEPTH`` 2,
+the value now set, the F1 to R2 line is cut to three places to stay within five
+minutes, so both entries are in use at once but no vector waits for one.
+Waiting for an entry is covered at depth 1, where the full line is kept. Depths
+3 and 4 are not run.
 
 Findings
 --------

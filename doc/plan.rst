@@ -301,8 +301,9 @@ slower of the two limits:
 Four cycles is the sorter's own rate. In the array, where one sequencer drives
 eight blocks, the sequencer presents a vector only after a cycle in which all
 eight stalls were low (interface, Several blocks on one sequencer). Each
-irregular vector then costs one cycle more, so the sorter's own rate becomes
-five cycles per vector.
+irregular vector then costs one cycle more, so a stream of one-round or
+two-round vectors runs at five cycles per vector at every depth from 2 on (see
+Size).
 
 Resets
 ------
@@ -323,9 +324,10 @@ in reset, so a transfer that straddles a core reset completes once, after it.
 The acknowledge is synchronized back into ``reg_clk`` and delayed by one more
 flop. The register-domain reset clears both, so a short register reset cannot
 leave an old acknowledge standing when it ends. The core's acknowledge flop
-falls with the request even while the core is in reset. ``reg_rdata`` is a ``reg_clk`` register loaded when that delayed
-acknowledge rises, so it changes only with ``reg_ack``. ``reg_ack`` is the
-delayed acknowledge gated by the register domain's synchronized reset.
+falls with the request even while the core is in reset. ``reg_rdata`` is a
+``reg_clk`` register loaded when that delayed acknowledge rises, so outside a
+register reset it changes only with ``reg_ack``. ``reg_ack`` is the delayed
+acknowledge gated by the register domain's synchronized reset.
 
 Clocks, modes and scan
 ----------------------
@@ -449,11 +451,19 @@ mapped to DFFHQNx1, SRAMs and clock gates included):
      - 13,535
      - 18,477
 
-We set ``RETURN_DEPTH`` to 3, the depth nearest 50,000 instances. It also
-keeps two-round vectors at the sorter's own rate (see Indexed rate). The cell
-area includes the eight SRAMs (11,236 um2), so the logic is about 6,660 um2,
-and about 7,800 um2 after scan replacement. Taps, the clock tree and repair add
-to the instance count after placement.
+We set ``RETURN_DEPTH`` to 2, the planned depth. The block is always one of
+eight behind the array sequencer, under the rule of the interface note
+(Several blocks on one sequencer), so after an irregular vector of *R* rounds
+taken at edge *a* the next one is taken at edge *a* + max(*R*, 2) + 3 at the
+earliest. An entry is held from edge *a* + 3 to *a* + *R* + 9 and can be taken
+again one edge later, so two entries allow one vector every (*R* + 7) / 2
+cycles, which is less than max(*R*, 2) + 3 for every *R* of 1 or more. At
+depth 2 no vector in the array therefore waits for an entry, and a third entry
+would never be used. It would cost 4,495 cells, 1,033 flip-flops and 634 um2 in
+each block, and gain only the two-round rate of a block driven alone (see
+Indexed rate). The cell area includes the eight SRAMs (11,236 um2), so the
+logic is about 6,030 um2, and about 7,070 um2 after scan replacement. Taps, the
+clock tree and repair add to the instance count after placement.
 
 Floorplan
 ---------
@@ -531,7 +541,7 @@ only *R* + 7 edges.
 
 In ``smem_regs`` the register is three flip-flops in the core domain. Each
 cycle they load the larger of their value and the entries in use, under the
-counter enable, and they clear with the counters. At ``RETURN_DEPTH`` 3 the
+counter enable, and they clear with the counters. At ``RETURN_DEPTH`` 2 the
 count of busy entries never sets its bit 2, so synthesis keeps two of them. The
 read multiplexer gains the address 0x28. The change touches no other unit, and
 no path through it is longer than the counters' own.
