@@ -97,10 +97,23 @@ something.
      -
      -
      -
-     -
-     -
-     -
      - rate-by-depth
+     -
+     -
+     -
+   * - rate-depth1..4, two-block
+     - 0683348
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     -
+     - rate-by-depth (second run)
+     -
+     -
+     -
    * - cts-first
      - 0790e75
      - clock tree
