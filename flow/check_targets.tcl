@@ -32,6 +32,9 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 verdict [expr {abs($die_width - 2.0 * $die_height) < 0.01}] outline/aspect \
   [format "die %.2f x %.2f um, target 2:1" $die_width $die_height]
+# The outline fixed at RTL freeze, which every release keeps.
+verdict [expr {abs($die_width - 289.44) < 0.0005 && abs($die_height - 144.72) < 0.0005}] outline/fixed \
+  [format "die %.3f x %.3f um, fixed at 289.440 x 144.720 um" $die_width $die_height]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -40,8 +43,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict [expr {abs($utilization - 48.0) <= 1.0}] outline/utilization \
-  [format "%.1f%% of the core at the start of placement, target 48%% within 1 point" $utilization]
+# The outline was sized for 48% at RETURN_DEPTH 3; a smaller RTL starts lower.
+verdict [expr {$utilization <= 49.0}] outline/utilization \
+  [format "%.1f%% of the core at the start of placement, at most 49%%" $utilization]
 
 set scan_flops 0
 set plain_flops 0

@@ -37,15 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die 2:1 with a fixed core margin. Sizes are rounded up to 2.16 um, which keeps
-# rows (0.27), sites (0.054) and the SRAM pin pitch on M4 (0.048) aligned with
-# the north core edge.
-set utilization 0.48
+# The outline is fixed (plan, RTL freeze and fixed outline): a 2:1 die of
+# 289.44 x 144.72 um with a core margin of 2.16 um, a multiple of 2.16 um that
+# keeps rows (0.27), sites (0.054) and the SRAM pin pitch on M4 (0.048) aligned
+# with the north core edge. The cell area only sets the starting utilization.
 set margin 2.16
-set grid 2.16
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set die_height [expr {ceil($die_height / $grid - 1e-9) * $grid}]
+set die_height 144.72
 set die_width [expr {2.0 * $die_height}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
@@ -55,7 +52,6 @@ puts "Outline"
 puts [format "  flops (scan)            %8d" $flops]
 puts [format "  cell area after scan    %10.1f um2" $cell_area]
 puts [format "  SRAM area               %10.1f um2" $sram_area]
-puts [format "  core area at 48%%        %10.1f um2" $core_target]
 puts [format "  die                     %8.2f x %.2f um" $die_width $die_height]
 puts [format "  core                    %8.2f x %.2f um" $core_width $core_height]
 puts [format "  starting utilization    %8.1f %%" [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
