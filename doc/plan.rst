@@ -468,9 +468,11 @@ clock tree and repair add to the instance count after placement.
 Floorplan
 ---------
 
-The die is 2:1. Its core is sized from 48% utilization of the cell area after
-scan replacement plus the SRAM area, rounded up to a 2.16 um grid that keeps
-rows, sites and the SRAM pin pitch aligned with the north core edge:
+The die is 2:1. Its core was sized at ``RETURN_DEPTH`` 3 from 48% utilization
+of the cell area after scan replacement plus the SRAM area, rounded up to a
+2.16 um grid that keeps rows, sites and the SRAM pin pitch aligned with the
+north core edge, and it has been the fixed outline since (see RTL freeze and
+fixed outline). The floorplan script sets it as such:
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +480,7 @@ rows, sites and the SRAM pin pitch aligned with the north core edge:
    * - Item
      - Value
    * - Cell area after scan replacement
-     - 7,800 um2
+     - 7,067 um2 (about 7,800 um2 at ``RETURN_DEPTH`` 3)
    * - SRAM area
      - 11,236 um2
    * - Die
@@ -486,7 +488,7 @@ rows, sites and the SRAM pin pitch aligned with the north core edge:
    * - Core (2.16 um margin)
      - 285.12 x 140.40 um
    * - Utilization at the start of placement
-     - 48%
+     - 45.7% (48% at ``RETURN_DEPTH`` 3)
 
 * The SRAMs sit unrotated (16.72 x 84 um) against the north core edge in four
   facing pairs. The west copy of each pair is mirrored so that its pins face
@@ -525,7 +527,7 @@ is fixed from run fp-B:
    * - Core
      - 285.12 x 140.40 um, 40,031 um2
    * - Utilization at the start of placement
-     - 48%
+     - 48% at ``RETURN_DEPTH`` 3; 45.7% at 2 (see Floorplan)
 
 Later RTL changes need a reason from a report, a review or a failing test, and
 they are listed with it in the run records.

@@ -31,6 +31,29 @@ proc spare_site {segments x y} {
   return ""
 }
 
+# The nearest row point to (x, y), for a control site that falls on an SRAM or
+# its keep-out, so that the control region keeps its number of groups.
+proc nearest_spare_site {segments x y} {
+  lassign [dict get $segments grid] bottom pitch
+  set best 1e9
+  set site ""
+  dict for {index row} $segments {
+    if {$index eq "grid"} continue
+    foreach segment $row {
+      lassign $segment left right row_bottom orient
+      if {$right - $left < 4.0} continue
+      set u [expr {min($right - 2.0, max($left + 2.0, $x))}]
+      set v [expr {$row_bottom + $pitch / 2.0}]
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set site [list $u $v $orient]
+      }
+    }
+  }
+  return $site
+}
+
 # One spare cell at its group centre. The legalizer spreads the group.
 proc spare_cell {name type x y orient} {
   set block [ord::get_db_block]
@@ -182,8 +205,12 @@ proc place_spares {report} {
     set lines [expr {max(1, round(($top - $bottom) / ($spare_radius / 2.0)))}]
     for {set i 0} {$i < $columns} {incr i} {
       for {set j 0} {$j < $lines} {incr j} {
-        set site [spare_site $segments [expr {$left + ($i + 0.5) * ($right - $left) / $columns}] \
-          [expr {$bottom + ($j + 0.5) * ($top - $bottom) / $lines}]]
+        set x [expr {$left + ($i + 0.5) * ($right - $left) / $columns}]
+        set y [expr {$bottom + ($j + 0.5) * ($top - $bottom) / $lines}]
+        set site [spare_site $segments $x $y]
+        if {$site eq ""} {
+          set site [nearest_spare_site $segments $x $y]
+        }
         if {$site ne ""} {
           lappend sites [concat $site control]
         }
