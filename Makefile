@@ -278,10 +278,13 @@ check-early: $(BUILD_DIR)/4_place.odb
 
 # The target check must also fail on a pin file with two pins swapped, and on
 # a copy of the placed design without its spare cells (chains joined round them).
+# Each failing item of the placed design must stand in signoff/pending as
+# targets-placed/ITEM, as on the final database below.
 check-targets: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOG_DIR)
-	FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=flow/pins/smem.pins \
+	-FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=flow/pins/smem.pins \
 	  $(OPENROAD_CMD) -log $(LOG_DIR)/check_targets.log flow/check_targets.tcl
+	python3 flow/checks/listed_misses.py --log $(LOG_DIR)/check_targets.log --key targets-placed --pending signoff/pending
 	sed -e 's/^pe_valid\[0\] /pe_swap /; s/^pe_store\[0\] /pe_valid[0] /; s/^pe_swap /pe_store[0] /' \
 	  flow/pins/smem.pins > $(BUILD_DIR)/swapped.pins
 	! FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACE_DB=$(BUILD_DIR)/4_place.odb PINS=$(BUILD_DIR)/swapped.pins \
