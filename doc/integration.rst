@@ -141,10 +141,13 @@ Grade      ``clk``      Hand-off SDC (``func``, ``shift``)
 
 In the 1.2 GHz grade the scan chain ends face the tester at half the core
 period (416 ps), and the reset and crossing bounds below are one core period
-(833 ps). Release 5.0 takes release 4.1's place in the array unchanged: the
-outline, every pin's place, layer and size, the pin order and the cycle
-behaviour at the ports are release 4.1's, and its ``ID`` reads 0x534D0303 as
-before.
+(833 ps). Release 6.0 takes release 5.0's place in the array unchanged: the
+outline, every pin's place, layer and size and the pin order are those fixed
+at RTL freeze. Its return buffer has two entries (``RETURN_DEPTH`` 2), so
+``ID`` reads 0x534D0302. Behind the sequencer rule no vector waits for an
+entry at that depth (plan, Size), so in the array the cycle behaviour at the
+ports is release 5.0's. A block driven alone, without the rule, takes a stream
+of two-round vectors at 4.5 cycles per vector instead of 4.
 
 Inside the block the two clocks meet only at the register handshake, whose
 crossings are bounded by one core period with no hold check. The chip's

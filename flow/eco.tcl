@@ -88,6 +88,256 @@ proc stronger_master {name} {
 set slew_drivers [extracted_slew_drivers]
 puts "Drivers of nets over the slew limit on the extraction: [llength $slew_drivers]"
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period (41.7
+# ps at 833 ps) of the mean register arrival at each corner, and counts the
+# scan chain ends among them. The tree stage moves only the registers of the
+# functional ports, and the chains are reordered after it, so a chain's end
+# can sit on a late leaf. On the extraction, a port register more than 25 ps
+# from the mean at either corner moves to the leaf net within 30 um, behind a
+# copy of the same clock gate (or none), whose registers lie nearest the mean; the nets
+# whose pins changed are routed again below.
+proc eco_pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_port_register_pins {} {
+  set inputs [get_ports {pe_valid[*] pe_store[*] pe_addr[*] pe_wdata[*] seq_mode[*] seq_base[*] seq_offset[*]
+                         seq_stride[*] scan_in[*]}]
+  set outputs [get_ports {pe_rdata[*] pe_rvalid[*] seq_stall seq_rindexed scan_out[*]}]
+  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  set pins [dict create]
+  foreach register $registers {
+    if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin ne ""} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+# The clock gate above a net, named by its enable and test enable, which all
+# copies of one gate share, or the clock port when no gate lies above it.
+proc eco_gate_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return "gate [[[$inst findITerm ENA] getNet] getName] [[[$inst findITerm SE] getNet] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The clock port above a net, through buffers and clock gates
+proc eco_clock_port {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+}
+
+# Offsets from the mean, slow late and fast early, with the 5% derates out.
+proc eco_arrival_offsets {pin mean_slow mean_fast} {
+  return [list [expr {[get_property $pin arrival_max_rise] / 1.05 - $mean_slow}] \
+               [expr {[get_property $pin arrival_min_rise] / 0.95 - $mean_fast}]]
+}
+
+proc eco_port_outliers {limit} {
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  set outliers {}
+  foreach pin [eco_port_register_pins] {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    if {[eco_clock_port [$iterm getNet]] ne "clk"} continue
+    lassign [eco_arrival_offsets $pin $mean_slow $mean_fast] slow_offset fast_offset
+    if {max(abs($slow_offset), abs($fast_offset)) > $limit} {
+      lappend outliers [list $pin $slow_offset $fast_offset]
+    }
+  }
+  return $outliers
+}
+
+proc eco_port_register_moves {outliers reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [eco_arrival_offsets [get_pins [eco_pin_name $iterm]] $mean_slow $mean_fast] slow_offset fast_offset
+      set slow [expr {$slow + $slow_offset}]
+      set fast [expr {$fast + $fast_offset}]
+      incr count
+    }
+    if {$count == 0} continue
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net [eco_gate_root $net] [expr {$slow / $count}] [expr {$fast / $count}] $x $y]
+  }
+  set moves {}
+  foreach outlier $outliers {
+    lassign $outlier pin slow_offset fast_offset
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    set net [$iterm getNet]
+    set root [eco_gate_root $net]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost [expr {max(abs($slow_offset), abs($fast_offset))}]
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root leaf_slow leaf_fast leaf_x leaf_y
+      if {$leaf_net eq $net || $leaf_root ne $root} continue
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$distance > $reach} continue
+      set cost [expr {max(abs($leaf_slow), abs($leaf_fast)) + 0.25 * $distance}]
+      if {$cost < $best_cost} {
+        set best $leaf_net
+        set best_cost $cost
+        set best_offsets [list $leaf_slow $leaf_fast $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "  %-48s %6.1f %6.1f ps, no nearer leaf" [get_full_name $pin] $slow_offset $fast_offset]
+      continue
+    }
+    lappend moves [list $iterm $best]
+    puts [format "  %-48s %6.1f %6.1f ps, from %s to %s (leaf mean %.1f %.1f ps, %.1f um)" [get_full_name $pin] \
+      $slow_offset $fast_offset [$net getName] [$best getName] {*}$best_offsets]
+  }
+  puts "Port registers to move to another leaf: [llength $moves] of [llength $outliers]"
+  return $moves
+}
+
+# SCAN CHAIN HEADS
+# A chain's first flip-flop is a port register too (scan_in reaches its SI in
+# every mode), and the reorder after the tree keeps each chain's last flip-flop
+# but not its first. Where the head lies beyond 25 ps of the mean and no leaf
+# of its gate is nearer, the nearest flip-flop of the same chain within 8 ps of
+# the mean at both corners and within 30 um, neither its end nor a
+# synchronizer stage, becomes the head: scan_in's net goes to its SI, its outgoing link to the old head's
+# SI, and its incoming link to the SI of the flip-flop after it. Chain length
+# and the polarity at scan_out stay as they were.
+proc eco_chain {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]"} break
+      error "eco: chain $index has an undriven link"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "eco: chain $index passes $master ([$inst getName])"
+    }
+  }
+  return [lreverse $flops]
+}
+
+proc eco_chain_head_swaps {limit near reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  set swaps {}
+  for {set c 0} {$c < 8} {incr c} {
+    set chain [eco_chain $c]
+    set head [lindex $chain 0]
+    set head_iterm [$head findITerm CLK]
+    if {[eco_clock_port [$head_iterm getNet]] ne "clk"} continue
+    lassign [eco_arrival_offsets [get_pins [eco_pin_name $head_iterm]] $mean_slow $mean_fast] slow fast
+    if {max(abs($slow), abs($fast)) <= $limit} continue
+    lassign [$head getLocation] hx hy
+    set best ""
+    set best_distance 1e12
+    for {set i 1} {$i < [llength $chain] - 1} {incr i} {
+      set inst [lindex $chain $i]
+      if {[regexp {sync} [$inst getName]]} continue
+      set iterm [$inst findITerm CLK]
+      lassign [eco_arrival_offsets [get_pins [eco_pin_name $iterm]] $mean_slow $mean_fast] s f
+      if {max(abs($s), abs($f)) > $near} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+      if {$distance > $reach * $dbu || $distance >= $best_distance} continue
+      set best $i
+      set best_distance $distance
+      set best_offsets [list $s $f]
+    }
+    if {$best eq ""} {
+      puts [format "  chain %d head %s %.1f %.1f ps: no flip-flop of the chain within %.0f ps and %.0f um" $c \
+        [$head getName] $slow $fast $near $reach]
+      continue
+    }
+    set new_head [lindex $chain $best]
+    set next [lindex $chain [expr {$best + 1}]]
+    lappend swaps [list $head $new_head $next]
+    puts [format "  chain %d head %s %.1f %.1f ps: %s (%.1f %.1f ps, %.1f um away) becomes the head" $c [$head getName] \
+      $slow $fast [$new_head getName] {*}$best_offsets [expr {$best_distance / double($dbu)}]]
+  }
+  puts "Chain heads to replace: [llength $swaps]"
+  return $swaps
+}
+
+proc eco_apply_head_swap {swap} {
+  lassign $swap head new_head next
+  set head_si [$head findITerm SI]
+  set new_si [$new_head findITerm SI]
+  set next_si [$next findITerm SI]
+  set scan_in_net [$head_si getNet]
+  set incoming [$new_si getNet]
+  set outgoing [$next_si getNet]
+  foreach iterm [list $head_si $new_si $next_si] {
+    $iterm disconnect
+  }
+  $new_si connect $scan_in_net
+  $head_si connect $outgoing
+  $next_si connect $incoming
+}
+
+set head_swaps [eco_chain_head_swaps 25.0 8.0 30.0]
+
+set port_outliers [eco_port_outliers 25.0]
+puts "Port registers beyond 25 ps of the mean: [llength $port_outliers]"
+# A head that leaves the head of its chain is no longer a port register.
+set replaced_heads {}
+foreach swap $head_swaps {
+  lappend replaced_heads [eco_pin_name [[lindex $swap 0] findITerm CLK]]
+}
+set port_outliers [lmap outlier $port_outliers {
+  if {[get_full_name [lindex $outlier 0]] in $replaced_heads} continue
+  set outlier
+}]
+set port_moves [eco_port_register_moves $port_outliers 30.0]
+
 # ECO ROUND
 # Repairs start from the extracted parasitics; the nets that they change are
 # estimated from their global routes. Setup is repaired to 20 ps, so that a
@@ -96,7 +346,7 @@ puts "Drivers of nets over the slew limit on the extraction: [llength $slew_driv
 # Nothing is changed when setup keeps that margin and hold, slew and
 # capacitance all pass.
 set setup_target 20.0
-if {$setup_slack < $setup_target || $hold_slack < 0.0 || $electrical > 0} {
+if {$setup_slack < $setup_target || $hold_slack < 0.0 || $electrical > 0 || [llength $port_moves] > 0 || [llength $head_swaps] > 0} {
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
   }
@@ -120,6 +370,14 @@ if {$setup_slack < $setup_target || $hold_slack < 0.0 || $electrical > 0} {
   remove_fillers
 
   global_route -start_incremental
+  foreach swap $head_swaps {
+    eco_apply_head_swap $swap
+  }
+  foreach move $port_moves {
+    lassign $move iterm leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
   foreach name $slew_drivers {
     set master [get_property [get_cells $name] ref_name]
     set stronger [stronger_master $master]
