@@ -276,35 +276,23 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off as release 5.0 in both grades (run
-signoff-sixteenth), a new base on every mask. The sign-off pending list holds
-only the project's own spare-distance row (README, Open items).
-
-Masks of release 4.1
-~~~~~~~~~~~~~~~~~~~~
-
-Release 5.0 is a new set of masks. Release 4.1, which it replaces, changed
-nine masks against release 4.0, from a layer-by-layer
-comparison of the two GDS files (run signoff-fifteenth):
-
-* M1, M2, M3, M4 and M5
-* V1, V2, V3 and V4
-
-Every base layer (well to V0, the Vt and SDT layers), V5, M6, V6 and M7 are
-release 4.0's. A chip built on release 4.0's masks takes release 4.1 by these
-nine alone.
+The block is signed off as release 6.0 in both grades (run
+signoff-seventeenth), a new base on every mask. The sign-off pending list holds
+only the project's own spare rows (README, Open items).
 
 These known weaknesses stand (README, Known weaknesses):
 
-* One mutant of the return buffer survives, which no port-level sequence can
-  reach. A property check proves that no delivery reads the words it
-  corrupts.
 * drc ran on 87 of the die's 435 windows, as sign-off draws them.
 * Clock arrivals estimated at the tree stage move by 36.8 ps across leaf nets
   to the final database (run signoff-eleventh).
 * The 16 P1 enable copies take the registered take from the ``seq_mode``
-  pins, and lie by lane across the block. At 833 ps the path to the farthest
-  copy keeps 39.7 ps at SS (run signoff-sixteenth).
+  pins, and lie by lane across the block. At 833 ps no setup endpoint lies
+  below 15 ps at any corner (run signoff-seventeenth).
+* The reorder of the scan chains after the tree keeps each chain's last
+  flip-flop but not its first, which is a port register too (``scan_in``
+  reaches its SI in every mode). The ECO stage makes a nearer flip-flop of the
+  chain its head where the first one lies beyond 25 ps of the mean arrival;
+  in release 6.0 it did so for chain 5.
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
   place. A later ECO on the database sees the technology's spacing only.
@@ -441,31 +429,32 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-sixteenth is
-the release 5.0 sign-off run, signed off in both grades on one database.
+Figures come from the run named in the second column. Run signoff-seventeenth
+is the release 6.0 sign-off run, signed off in both grades on one database.
 Rows marked derived are computed from the row above them. Where a figure
 depends on the grade, it is given at 833 ps and then at 909 ps.
 
-======================================  ==================  ============================================
-Figure                                  Run                 Value
-======================================  ==================  ============================================
-Setup WNS, func SS / TT / FF, 833 ps    signoff-sixteenth   +32.7 / +129.1 / +178.1 ps
-Setup WNS, func SS / TT / FF, 909 ps    signoff-sixteenth   +108.7 / +205.1 / +254.1 ps
-Hold WNS, func SS / TT / FF             signoff-sixteenth   +27.4 / +17.9 / +9.7 ps
-Setup WNS, shift SS, 833 / 909 ps       signoff-sixteenth   +203.7 / +279.7 ps
-Mean register arrival (sign-off's)      signoff-sixteenth   289 ps at SS, 224 ps at TT, 189 ps at FF
-Port registers from the mean arrival    signoff-sixteenth   31.2 ps at SS (sign-off 41.65 ps at 833 ps)
-Clock slew at TT (limit 60 ps)          signoff-sixteenth   44.2 ps
-Data slew at SS (limit 320 ps)          signoff-sixteenth   311.8 ps
-Ports without a buffer                  signoff-sixteenth   none
-Workload power at TT, of which SRAMs    signoff-sixteenth   107.2 mW, 69.6 mW at 1.2 GHz; 98.3 mW, 63.6 mW at 1.1 GHz
-Supply current per rail at 0.7 V        derived             about 153 mA at 1.2 GHz (from the power above)
-Static IR drop, worst rail              signoff-sixteenth   15.6 mV, 2.24% at 1.2 GHz; 14.4 mV, 2.05% at 1.1 GHz
-Chip share of the 3% limit              derived             5.4 mV, 0.76% at 1.2 GHz (3% less the drop above)
-Indexed rate, one block, one round      signoff-sixteenth   4.00 cycles per vector (bench ``workload``)
-Scan chain lengths                      signoff-sixteenth   six of 1,789 flip-flops, one of 1,788, one of 52
-Placed cells, cell area, utilization    signoff-sixteenth   58,704, 8,778 um2, 50.4%
-SLVT share                              signoff-sixteenth   1.55% (own check)
-Output hold optimism of release 2.0     signoff-ninth       143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 5.0       signoff-sixteenth   none over 1 ps (handoff-check, 92 items)
-======================================  ==================  ============================================
+====================================  ===================  =========================================================
+Figure                                Run                  Value
+====================================  ===================  =========================================================
+Setup WNS, func SS / TT / FF, 833 ps  signoff-seventeenth  +33.0 / +127.9 / +171.3 ps
+Setup WNS, func SS / TT / FF, 909 ps  signoff-seventeenth  +109.0 / +198.1 / +247.3 ps
+Hold WNS, func SS / TT / FF           signoff-seventeenth  +24.6 / +15.0 / +9.6 ps
+Setup WNS, shift SS, 833 / 909 ps     signoff-seventeenth  +175.0 / +251.0 ps
+Mean register arrival (sign-off's)    signoff-seventeenth  287 ps at SS, 223 ps at TT, 188 ps at FF
+Port registers from the mean arrival  signoff-seventeenth  26.6 ps at SS (sign-off 41.65 ps at 833 ps)
+Clock slew at TT (limit 60 ps)        signoff-seventeenth  41.5 ps
+Data slew at SS (limit 320 ps)        signoff-seventeenth  319.9 ps
+Ports without a buffer                signoff-seventeenth  none
+Workload power at TT, of which SRAMs  signoff-seventeenth  107.1 mW, 69.6 mW at 1.2 GHz; 98.1 mW, 63.6 mW at 1.1 GHz
+Supply current per rail at 0.7 V      derived              about 153 mA at 1.2 GHz (from the power above)
+Static IR drop, worst rail            signoff-seventeenth  17.7 mV, 2.53% at 1.2 GHz; 16.2 mV, 2.32% at 1.1 GHz
+Chip share of the 3% limit            derived              3.3 mV, 0.47% at 1.2 GHz (3% less the drop above)
+Indexed rate, one block, one round    signoff-seventeenth  4.00 cycles per vector (bench ``workload``)
+Indexed rate in the array, one round  rate-by-depth        5.00 cycles per vector (two-block bench, depth 2)
+Scan chain lengths and polarity       signoff-seventeenth  seven of 1,641, one of 53, all inverting (scan flush)
+Placed cells, cell area, utilization  signoff-seventeenth  55,175, 8,100 um2, 48.8%
+SLVT share                            signoff-seventeenth  1.47% (own check)
+Output hold optimism of release 2.0   signoff-ninth        143.3 / 80.3 ps at SS / FF (``seq_stall``)
+Worst model optimism, release 6.0     signoff-seventeenth  none over 1 ps (handoff-check, 92 items)
+====================================  ===================  =========================================================

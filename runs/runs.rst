@@ -726,3 +726,29 @@ something.
      - 3,426
      - 289 (mean register arrival at SS, sign-off's figure), skew 56
      - 76.6 (mean register arrival at SS, own clock report)
+   * - signoff-seventeenth, first pass (release 6.0 build, ``make signoff`` from an empty folder)
+     - 3e32221, 8 threads
+     - plain runs; 1.2 GHz ``--record`` run SIGNOFF FAIL on ``clocks`` (chain 5's head 50.9 ps from the mean)
+     - +33.0 at 833 ps
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,100 (55,174 cells)
+     - signoff-seventeenth
+     - not recorded
+     - 287 (mean register arrival at SS, sign-off's figure), skew 87
+     - 75.9 (mean register arrival at SS, sign-off's figure)
+   * - signoff-seventeenth (release 6.0, ``make signoff`` again from the ECO stage)
+     - 7442c4c, 8 threads
+     - 1.2 GHz and 1.1 GHz SIGNOFF PASS (``--release``)
+     - +33.0 at 833 ps, +109.0 at 909 ps
+     - 0
+     - +9.6 (FF; +24.6 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,100 (55,175 cells)
+     - signoff-seventeenth
+     - 3,435
+     - 287 (mean register arrival at SS, sign-off's figure), skew 87
+     - 75.9 (mean register arrival at SS, own clock report)
