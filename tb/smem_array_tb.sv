@@ -69,7 +69,7 @@ module smem_array_tb;
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_block
     smem #(
-      .RETURN_DEPTH (3)
+      .RETURN_DEPTH (2)
     ) u_smem (
       .clk          (clk),
       .rst_n        (rst_n),
