@@ -276,9 +276,11 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-The block is signed off as release 6.0 in both grades (run
-signoff-seventeenth), a new base on every mask. The sign-off pending list holds
-only the project's own spare rows (README, Open items).
+Release 6.0, a new base on every mask, passed sign-off in both grades in run
+signoff-seventeenth, on a build whose ECO stage and later stages were rerun in
+the folder of an earlier commit's build. It is not signed off until one
+``make signoff`` from an empty folder passes (README). The sign-off pending
+list holds only the project's own spare rows (README, Open items).
 
 These known weaknesses stand (README, Known weaknesses):
 
@@ -430,7 +432,7 @@ Measured figures
 ----------------
 
 Figures come from the run named in the second column. Run signoff-seventeenth
-is the release 6.0 sign-off run, signed off in both grades on one database.
+is the release 6.0 sign-off run, SIGNOFF PASS in both grades on one database.
 Rows marked derived are computed from the row above them. Where a figure
 depends on the grade, it is given at 833 ps and then at 909 ps.
 

@@ -13,18 +13,22 @@ speed grades of one die: 1.2 GHz and 1.1 GHz.
 
 ![Routed layout of release 6.0](runs/signoff-seventeenth/final.png)
 
-The block is **signed off** as release 6.0 in both grades: run
-signoff-seventeenth (record `runs/signoff-seventeenth.rst`) ended in
+The block is **not signed off** at this commit. Release 6.0 ended in
 SIGNOFF PASS under `signoff run signoff/smem_1200.toml --release` (1.2 GHz)
-and `signoff run signoff/smem.toml --release` (1.1 GHz), on one build of the
-stage inputs of commit 7442c4c; commit 306e54d holds its views and record.
+and `signoff run signoff/smem.toml --release` (1.1 GHz) in run
+signoff-seventeenth (record `runs/signoff-seventeenth.rst`), but that build
+reran the ECO stage and what follows, at commit 7442c4c, in the folder of a
+build of commit 3e32221. Sign-off asks for one `make signoff` from a clean
+checkout and an empty build folder; no such build of release 6.0's stage
+inputs has passed yet. The figures below and the views in `views/` are run
+signoff-seventeenth's.
+
 Release 6.0 is a new base with a two-entry return buffer (`RETURN_DEPTH` 2,
 the planned depth; `ID` reads 0x534D0302), closed at 833 ps. It takes release
 5.0's place in the array unchanged: the outline, pins, pin order and abstract
 LEF are release 5.0's, and behind the array sequencer's rule no vector waits
 for an entry, so the cycle behaviour at the ports in the array is release
-5.0's too (plan, Size). The hand-off views in `views/` are release 6.0's, with
-one SDC per mode and grade.
+5.0's too (plan, Size). The hand-off views hold one SDC per mode and grade.
 
 ## Targets and results
 
@@ -57,9 +61,10 @@ Runs are listed in [runs/runs.rst](runs/runs.rst).
 ## Releases
 
 * **6.0** (run signoff-seventeenth): a new base at `RETURN_DEPTH` 2, closed
-  at 1.2 GHz and signed off at 1.2 and 1.1 GHz. Stage inputs of commit
-  7442c4c; commit 306e54d holds its views and record, and `make signoff`
-  there builds it and signs off both grades.
+  at 1.2 GHz. Both grades passed sign-off on a build of commit 3e32221
+  whose ECO stage and later stages were rerun at commit 7442c4c; commit
+  306e54d holds its views and record. Not signed off until one `make
+  signoff` from an empty folder passes.
 * **5.0** (run signoff-sixteenth): the same RTL at `RETURN_DEPTH` 3.
   `make signoff` at commit 8df394d builds it; that commit holds its views and
   record.
@@ -94,9 +99,7 @@ Known weaknesses:
   about 1,160 more flip-flops; the cost, about 2 mW per block at 1.2 GHz, is
   an estimate that no power run measured.
 * Builds differ from the tree stage on, so only the build that wrote `views/`
-  passes the rebuilt check. Release 6.0's build reran the ECO stage and what
-  follows in the folder of a build of commit 3e32221; commit 7442c4c was not
-  built from an empty folder.
+  passes the rebuilt check.
 * The reorder of the scan chains after the tree can leave a chain's first
   flip-flop, a port register, on a late leaf; the ECO stage replaces such a
   head (chain 5 in release 6.0).
