@@ -276,11 +276,10 @@ view, and no layout. What rests on it is an estimate:
 * The SRAM cells in the GDS, which are empty, so drc and lvs see nothing of the
   SRAMs' own layout. The chip's SRAM layout has to take their place.
 
-Release 6.0, a new base on every mask, passed sign-off in both grades in run
-signoff-seventeenth, on a build whose ECO stage and later stages were rerun in
-the folder of an earlier commit's build. It is not signed off until one
-``make signoff`` from an empty folder passes (README). The sign-off pending
-list holds only the project's own spare rows (README, Open items).
+The block is signed off as release 6.0 in both grades (run
+signoff-eighteenth), a new base on every mask, built by one ``make signoff``
+from an empty folder. The sign-off pending list holds only the project's own
+spare rows (README, Open items).
 
 These known weaknesses stand (README, Known weaknesses):
 
@@ -289,12 +288,13 @@ These known weaknesses stand (README, Known weaknesses):
   to the final database (run signoff-eleventh).
 * The 16 P1 enable copies take the registered take from the ``seq_mode``
   pins, and lie by lane across the block. At 833 ps no setup endpoint lies
-  below 15 ps at any corner (run signoff-seventeenth).
+  below 15 ps at any corner (run signoff-eighteenth).
 * The reorder of the scan chains after the tree keeps each chain's last
   flip-flop but not its first, which is a port register too (``scan_in``
   reaches its SI in every mode). The ECO stage makes a nearer flip-flop of the
   chain its head where the first one lies beyond 25 ps of the mean arrival;
-  in release 6.0 it did so for chain 5.
+  in release 6.0 it did so for chain 5 (runs signoff-seventeenth and
+  signoff-eighteenth).
 * The final database carries no non-default rule on its clock nets: the ECO
   takes the tree's double-spacing rule off its 192 root nets before routing in
   place. A later ECO on the database sees the technology's spacing only.
@@ -431,32 +431,32 @@ either.
 Measured figures
 ----------------
 
-Figures come from the run named in the second column. Run signoff-seventeenth
-is the release 6.0 sign-off run, SIGNOFF PASS in both grades on one database.
+Figures come from the run named in the second column. Run signoff-eighteenth
+is the release 6.0 sign-off run, signed off in both grades on one database.
 Rows marked derived are computed from the row above them. Where a figure
 depends on the grade, it is given at 833 ps and then at 909 ps.
 
 ====================================  ===================  =========================================================
 Figure                                Run                  Value
 ====================================  ===================  =========================================================
-Setup WNS, func SS / TT / FF, 833 ps  signoff-seventeenth  +33.0 / +127.9 / +171.3 ps
-Setup WNS, func SS / TT / FF, 909 ps  signoff-seventeenth  +109.0 / +198.1 / +247.3 ps
-Hold WNS, func SS / TT / FF           signoff-seventeenth  +24.6 / +15.0 / +9.6 ps
-Setup WNS, shift SS, 833 / 909 ps     signoff-seventeenth  +175.0 / +251.0 ps
-Mean register arrival (sign-off's)    signoff-seventeenth  287 ps at SS, 223 ps at TT, 188 ps at FF
-Port registers from the mean arrival  signoff-seventeenth  26.6 ps at SS (sign-off 41.65 ps at 833 ps)
-Clock slew at TT (limit 60 ps)        signoff-seventeenth  41.5 ps
-Data slew at SS (limit 320 ps)        signoff-seventeenth  319.9 ps
-Ports without a buffer                signoff-seventeenth  none
-Workload power at TT, of which SRAMs  signoff-seventeenth  107.1 mW, 69.6 mW at 1.2 GHz; 98.1 mW, 63.6 mW at 1.1 GHz
+Setup WNS, func SS / TT / FF, 833 ps  signoff-eighteenth   +33.1 / +115.5 / +156.2 ps
+Setup WNS, func SS / TT / FF, 909 ps  signoff-eighteenth   +109.1 / +191.5 / +232.2 ps
+Hold WNS, func SS / TT / FF           signoff-eighteenth   +25.1 / +15.5 / +9.6 ps
+Setup WNS, shift SS, 833 / 909 ps     signoff-eighteenth   +185.2 / +261.2 ps
+Mean register arrival (sign-off's)    signoff-eighteenth   287 ps at SS, 223 ps at TT, 188 ps at FF
+Port registers from the mean arrival  signoff-eighteenth   25.5 ps at SS (sign-off 41.65 ps at 833 ps)
+Clock slew at TT (limit 60 ps)        signoff-eighteenth   41.1 ps
+Data slew at SS (limit 320 ps)        signoff-eighteenth   319 ps
+Ports without a buffer                signoff-eighteenth   none
+Workload power at TT, of which SRAMs  signoff-eighteenth   107.0 mW, 69.6 mW at 1.2 GHz; 98.0 mW, 63.6 mW at 1.1 GHz
 Supply current per rail at 0.7 V      derived              about 153 mA at 1.2 GHz (from the power above)
-Static IR drop, worst rail            signoff-seventeenth  17.7 mV, 2.53% at 1.2 GHz; 16.2 mV, 2.32% at 1.1 GHz
-Chip share of the 3% limit            derived              3.3 mV, 0.47% at 1.2 GHz (3% less the drop above)
-Indexed rate, one block, one round    signoff-seventeenth  4.00 cycles per vector (bench ``workload``)
+Static IR drop, worst rail            signoff-eighteenth   17.4 mV, 2.49% at 1.2 GHz; 16.0 mV, 2.28% at 1.1 GHz
+Chip share of the 3% limit            derived              3.6 mV, 0.51% at 1.2 GHz (3% less the drop above)
+Indexed rate, one block, one round    signoff-eighteenth   4.00 cycles per vector (bench ``workload``)
 Indexed rate in the array, one round  rate-by-depth        5.00 cycles per vector (two-block bench, depth 2)
-Scan chain lengths and polarity       signoff-seventeenth  seven of 1,641, one of 53, all inverting (scan flush)
-Placed cells, cell area, utilization  signoff-seventeenth  55,175, 8,100 um2, 48.8%
-SLVT share                            signoff-seventeenth  1.47% (own check)
+Scan chain lengths and polarity       signoff-eighteenth   seven of 1,641, one of 53, all inverting (scan flush)
+Placed cells, cell area, utilization  signoff-eighteenth   55,095, 8,092 um2, 48.7%
+SLVT share                            signoff-eighteenth   1.51% (own check)
 Output hold optimism of release 2.0   signoff-ninth        143.3 / 80.3 ps at SS / FF (``seq_stall``)
-Worst model optimism, release 6.0     signoff-seventeenth  none over 1 ps (handoff-check, 92 items)
+Worst model optimism, release 6.0     signoff-eighteenth   none over 1 ps (handoff-check, 92 items)
 ====================================  ===================  =========================================================

@@ -752,3 +752,16 @@ something.
      - 3,435
      - 287 (mean register arrival at SS, sign-off's figure), skew 87
      - 75.9 (mean register arrival at SS, own clock report)
+   * - signoff-eighteenth (release 6.0, ``make signoff`` from an empty folder)
+     - 5aa6a0e, 8 threads
+     - 1.2 GHz and 1.1 GHz SIGNOFF PASS (``--release``)
+     - +33.1 at 833 ps, +109.1 at 909 ps
+     - 0
+     - +9.6 (FF; +25.1 at SS)
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 8,092 (55,095 cells)
+     - signoff-eighteenth
+     - 3,416
+     - 287 (mean register arrival at SS, sign-off's figure), skew 86
+     - 75.8 (mean register arrival at SS, own clock report)

@@ -153,7 +153,7 @@ Figures that do not depend on the period:
      - 736,731, 666,653
    * - Spares: groups, cells, area
      - 43, 987, 101.9 um2
-     - 41, 984, 95.1 um2
+     - 41, 984, 101.4 um2
 
 Indexed rate
 ------------
