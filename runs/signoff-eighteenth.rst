@@ -206,6 +206,7 @@ Open and not run
   placed by repair after the spares. Listed in ``signoff/pending``.
 * SRAM clock leads at FF run from -1.0 ps (bank 5's clock after the mean) to
   43.1 ps; hold into the SRAMs passes at every corner. Not traced.
-* Setup slack at TT and FF fell by 12 to 15 ps against run
-  signoff-seventeenth, with SS unchanged; not traced.
+* Setup slack at TT and FF fell against run signoff-seventeenth, by 12.4
+  and 15.1 ps at 833 ps and by 6.6 and 15.1 ps at 909 ps, with SS unchanged;
+  not traced.
 * No power run on an idle trace was made.
